@@ -1,0 +1,12 @@
+// fakeram7_128x64 model
+
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+  arcus_fakeram_model #(.WORDS(128), .BITS(64)) u_model (.*);
+endmodule
