@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+set of cases, found by reading the plan and the requirements, was worked
+through in the same way. The table keeps each failing case, its severity, the
+fix now in the specification (or the reason for none) and the test or run that
+covers it. Rows DR-14 onwards were found while writing the specification and
+the interface, and rows R2-1 to R2-4 come from the second set of cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``det_tready``, ``axil_bready`` and ``axil_rready`` seen only through a
+       register repeat or lose a beat or a response
+     - High
+     - These three inputs drive their channel's output-register load enable and
+       FIFO read. All other inputs go straight to a register
+     - Bench run ``handshake``: ready held high and toggled every cycle, the
+       scoreboard fails on a repeated or missing beat or response
+   * - DR-2
+     - A car across three cells gives boxes faster than suppression takes
+       them, and a one-cell head buffer is overwritten
+     - High
+     - The sequencer starts a head output only with a box queue credit
+     - Bench run ``dense`` (score threshold 0, every anchor a box) against the model
+   * - DR-3
+     - ReLU on the head makes every anchor score at least 0.25 and keeps
+       offsets positive
+     - High
+     - ReLU enable in each descriptor, off for the head
+     - Bench run ``directed``: cells with negative objectness give no boxes
+   * - DR-4
+     - Equal scores with IoU above the threshold keep both boxes
+     - Medium
+     - A held overlapping box whose score is at least the new one's drops it.
+       Replace and delete need a strictly weaker held box
+     - Bench run ``directed``, equal-score case
+   * - DR-5
+     - Colour 200 read as INT8 is -56 and white is one step from black
+     - Medium
+     - The ingress subtracts 128 from each colour, and the model does the same
+     - Bench run ``directed``, pixels 0, 127, 128 and 255
+   * - DR-6
+     - The pass-interval figure as first defined measures the time between
+       grid rows
+     - High
+     - The figure counts only intervals where the next box was already waiting
+       when the previous pass wrote its outcome
+     - Bench run ``stress`` prints ``FIGURE nms_box_cycles``, goal at most 138
+   * - DR-7
+     - Many entries due at once with a shallow FIFO, or ``det_tready`` held
+       low, stall the pass without bound
+     - High
+     - A pass never waits. A due entry that finds the FIFO full stays and
+       leaves on a later pass or in the flush
+     - Bench run ``stress`` with ``det_tready`` held low during passes
+   * - DR-8
+     - Resets of one domain cut a frame without a trailer, let stale read data
+       answer, or leave an accepted write without a response
+     - Medium
+     - Lite reset clears the core side over the timed path with ready held low.
+       Core reset completes an accepted transfer with SLVERR. The detection
+       receiver shares ``rst_n``, and a cut frame has no trailer
+     - Bench runs ``core_reset`` and ``lite_reset``, each in mid-traffic and
+       with an access in the first cycle after the reset ends
+   * - DR-9
+     - Flip-flops with an asynchronous clear cannot join a chain, since
+       ASAP7's scan flip-flops have no reset pin
+     - Medium
+     - Only the synchronizer's first two flip-flops take the asynchronous clear
+     - Scan shift simulation through every chain, with the non-scan
+       flip-flops listed
+   * - DR-10
+     - 40 lanes would need 320-bit words across a pair, leaving too few words
+       for the program
+     - High
+     - The input side stays 4 lanes. 24 lanes use 192 bits of a word, and 40
+       lanes pack words across banks with an aligner. The program is
+       re-derived if the lane count changes
+     - First synthesis count and lane choice in the run records, workload run
+       at that lane count
+   * - DR-11
+     - The locked cell ceiling is twice the estimate, and skew, insertion,
+       utilization and aspect are left to own scripts
+     - Medium
+     - Not adopted. The ceiling allows for synthesis settings, and the project
+       tracks its own count. The command's skew and utilization figures count
+       other things, so the project's scripts measure those targets
+     - The project's scripts for instances, skew, insertion delay,
+       utilization and aspect, each seen to fail once on a bad input
+   * - DR-12
+     - The 1.125 GHz target is in no locked file
+     - Medium
+     - Not adopted as a lock. The ECO configuration includes its own limits
+       ahead of the base limits, and its target is 0.888889 ns
+     - ECO sign-off run at 1.125 GHz and the per-round log
+   * - DR-13
+     - Scan and hold buffers added after sizing push utilization from 53% to
+       57%
+     - Low
+     - The core is sized from the scan-swapped netlist plus the expected
+       growth, and 53% is measured on the routed design
+     - The project's utilization script on the routed database
+   * - DR-14
+     - With back-pressure, a due box that stays in the store can be taken as
+       the weakest entry and evicted, or make the store count as full, so the
+       set of detections depends on receiver timing
+     - High
+     - Due entries are never compared, never the weakest and never counted
+       towards a full store. A box that needs a free entry while only due
+       entries block it waits, and its pass is repeated
+     - Bench run ``stress`` with ``det_tready`` held low, detections compared
+       as a set with the model
+   * - DR-15
+     - With output groups walked outermost, a head cell's 24 logits arrive in
+       three groups far apart, so collecting a cell needs a row of storage
+     - Medium
+     - Each anchor's seven logits and one unused channel form one output
+       group, so one group is one box. The box order is row, anchor, column
+     - Model against RTL in every bench run that decodes boxes
+   * - DR-16
+     - Eviction ties and detection order follow the physical store layout,
+       which back-pressure changes
+     - Medium
+     - The weakest entry is the lowest score, then the highest ``seq``. The
+       detection order within a frame is free and the bench compares sets
+     - Bench runs ``stress`` and ``dense``
+   * - DR-17
+     - The pass interval cannot be seen at the ports
+     - Low
+     - ``PERF_NMS`` records the longest qualifying interval of a frame, and the
+       bench also checks the total time of the stress frame
+     - Bench run ``stress``
+   * - R2-1
+     - A due box held back by a full FIFO is evicted by a stronger new box,
+       so a stalling receiver loses a final detection
+     - High
+     - Fixed as DR-14
+     - Bench run ``stress``
+   * - R2-2
+     - The asynchronous assertion of a synchronizer's output reaches
+       synchronous logic and the other domain inside their setup windows
+     - High
+     - Each synchronizer output passes through two flip-flops without clear
+       before it is used. ``pix_tready`` and ``det_tvalid`` fall by the third
+       clock edge after ``rst_n`` falls
+     - Bench run ``core_reset`` checks the third-edge promise. Timing covers
+       the retimed paths as ordinary paths
+   * - R2-3
+     - Units behind a closed clock gate miss the synchronous reset
+     - High
+     - Every clock gate's enable includes its domain's reset, and the internal
+       reset lasts at least two cycles
+     - Bench runs ``core_reset`` and ``lite_reset`` (a unit idle at the reset
+       must come back clean), gate-level simulation from random start states
+   * - R2-4
+     - A write with only its address accepted has no defined outcome in a core
+       reset
+     - Medium
+     - The slave accepts a write only with both address and data valid, and
+       takes them in the same cycle
+     - Bench run ``core_reset`` and an assertion that ``axil_awready`` and
+       ``axil_wready`` rise together

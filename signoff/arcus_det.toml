@@ -1,0 +1,51 @@
+include = "signoff/arcus_det.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["core_clk", "lite_clk"]]
+
+[files]
+synth = "build/flow/synth/arcus_det.v"
+def = "build/flow/final/arcus_det.def"
+gds = "build/flow/final/arcus_det.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/arcus_det_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arcus_det_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/arcus_fakeram_model.sv", "tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_lite_in", "scan_lite_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins are plain scan-controlled inputs in shift"
+
+[power]
+workload = "test=workload"
