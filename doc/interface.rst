@@ -185,13 +185,15 @@ until its trailer beat has been accepted. Otherwise it is high.
    * - Beats without ``pix_tuser`` while the engine waits for a frame
      - Accepted and discarded. ``STATUS.SOF_ERR`` is set
    * - ``pix_tuser`` on a beat inside a frame
-     - The beat is taken as an ordinary pixel. ``STATUS.SOF_ERR`` is set
+     - The beat is taken as an ordinary pixel, or discarded if it lies beyond
+       the end of a long line. Either way ``STATUS.SOF_ERR`` is set
    * - Short line (``pix_tlast`` before the line is full)
      - The rest of the line is filled with zero (mid-grey). ``STATUS.LINE_ERR`` is set.
        ``pix_tready`` may be low while the fill is written
    * - Long line (no ``pix_tlast`` on the last pixel of the line)
      - Further beats are accepted and discarded up to and including the beat with
-       ``pix_tlast``. ``STATUS.LINE_ERR`` is set
+       ``pix_tlast``. ``STATUS.LINE_ERR`` is set. On the last line of a frame,
+       ``pix_tready`` falls after that beat
    * - ``RUN`` cleared during a frame
      - The frame completes. The engine then stops
 
@@ -525,13 +527,14 @@ For each box ``B`` in grid row ``gy``:
    is held.
 5. Otherwise, if fewer than 256 boxes are held, ``B`` is held.
 6. Otherwise the weakest held box ``W`` (lowest score, and of equal scores
-   the highest ``seq``) is compared with ``B``. If ``B``'s score is higher,
+   the highest 12-bit ``seq`` field) is compared with ``B``. If ``B``'s score is higher,
    ``W`` is removed and ``B`` is held. Otherwise ``B`` is dropped. Either way
    ``STATUS.OVERFLOW`` is set.
 
 Set ``due_margin`` to at least the largest half-height (``h >> 1``) that the
 anchors and the exponential table can give, so that no due box could overlap
-a later one. At the end of each grid row the boxes due for the next row leave
+a later one. Because the field holds at most 511, the table and the anchors
+must keep that half-height within 511 pixels. At the end of each grid row the boxes due for the next row leave
 too, and at the end of the frame every held box leaves. The trailer follows
 the last detection.
 

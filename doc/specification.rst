@@ -141,7 +141,7 @@ and 16 parameter words use 673 of the 1,024 words. At 30 frames a second a
 frame lasts 36 million cycles at 1.08 GHz, so the array computes for under a
 tenth of the frame and its clock is gated while no row is ready. Layer 0's
 fourth input channel is zero and the head's eighth channel of each anchor is
-unused, so 63,452,160 of the products are real.
+unused, so 62,173,440 of the products are real.
 
 The head gives three anchors of seven logits, one output group per anchor, and
 has ReLU off so that its logits stay signed.
