@@ -207,8 +207,9 @@ the box queue with their grid column, row and anchor.
 Decoder and suppression
 -----------------------
 
-The box queue holds four head outputs. The decoder reads the table seven times
-for one box and forms it as the interface document defines. Boxes below the
+The box queue holds four head outputs. The decoder picks the class from the two class
+logits first, so it reads the table six times for one box, and forms the box as
+the interface document defines. Boxes below the
 score threshold are dropped there, and row and frame markers pass through in
 order.
 
