@@ -213,8 +213,11 @@ the interface document defines. Boxes below the
 score threshold are dropped there, and row and frame markers pass through in
 order.
 
-The store keeps 256 entries of 64 bits in two banks of 128. Valid and due flags
-are registers, so a removal never needs a memory port. A compare pass reads
+The store keeps 256 entries of 64 bits in two banks of 128, entry ``2 i + b``
+in word ``i`` of bank ``b``. Valid flags are registers, so a removal never needs
+a memory port. Whether an entry is due is worked out again from its bottom edge
+each time a pass reads it, which gives the same answer as a flag because grid
+rows only increase within a frame. A compare pass reads
 entry ``i`` of both banks in cycle ``i`` and runs two pipelined IoU lanes, which
 also find the weakest entry that is held and not due, the first free entry and
 the entries due for the box's row. A due entry is copied to the output FIFO
