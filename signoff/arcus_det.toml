@@ -16,6 +16,12 @@ sdc = ["constraints/arcus_det_func.sdc"]
 name = "shift"
 sdc = ["constraints/arcus_det_shift.sdc"]
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_lite_in", "scan_lite_out"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeram7_256x256"
 

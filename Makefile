@@ -1,0 +1,107 @@
+# Arcus-DET build
+
+include tools/tools.mk
+
+BUILD := build
+FLOW := $(BUILD)/flow
+STAMPS := $(FLOW)/stamps
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+
+RTL := rtl/arcus_pkg.sv $(filter-out rtl/arcus_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/arcus_det_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SETTINGS := flow/settings.tcl
+
+NETLIST := $(FLOW)/synth/arcus_det.v
+FLOORPLAN_DB := $(FLOW)/floorplan/arcus_det.odb
+PDN_DB := $(FLOW)/pdn/arcus_det.odb
+SCAN_DB := $(FLOW)/scan/arcus_det.odb
+PLACE_DB := $(FLOW)/place/arcus_det.odb
+PLACE_DEF := $(FLOW)/place/arcus_det.def
+PICTURE := $(FLOW)/picture/arcus_det.png
+EQUIV_DIR := $(FLOW)/eqcheck
+EQUIV_NETLIST := $(FLOW)/place/arcus_det.v
+EQUIV_STAGES := $(FLOW)/synth/stages
+
+.PHONY: synth floorplan place picture eqcheck early check-floorplan ci-flow clean-flow
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+floorplan: $(SCAN_DB)
+place: $(PLACE_DEF)
+picture: $(PICTURE)
+
+# Redo a stage only when the content of its inputs changes: each stamp is rewritten only then
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+FORCE:
+
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(SETTINGS) flow/floorplan.tcl))
+$(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl))
+$(eval $(call content_stamp,scan,$(PDN_DB) $(SETTINGS) flow/scan_swap.tcl))
+$(eval $(call content_stamp,place,$(SCAN_DB) $(SDC_FILES) $(SETTINGS) flow/place.tcl))
+$(eval $(call content_stamp,picture,$(PLACE_DEF) $(SETTINGS) flow/picture.tcl))
+$(eval $(call content_stamp,eqcheck,$(EQUIV_NETLIST) $(NETLIST) $(RTL) tools/eqcheck.yaml.in scripts/drop_ports.py))
+
+# Synthesis at the slow corner
+$(NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(SYNTH_RUN) $(@D) $(FUNC_SDC) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+# Floorplan, power grid and scan flops
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+	@grep "^floorplan:" $(@D)/floorplan.log
+
+$(PDN_DB): $(STAMPS)/pdn.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+	@grep "^pdn:" $(@D)/pdn.log
+
+$(SCAN_DB): $(STAMPS)/scan.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/scan_swap.tcl > $(@D)/scan_swap.log 2>&1 || (tail -20 $(@D)/scan_swap.log; exit 1)
+	@grep "^scan_swap:" $(@D)/scan_swap.log
+
+# Placement, scan chains and the placed checks
+$(PLACE_DEF): $(STAMPS)/place.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || (grep "^place:" $(@D)/place.log | tail -20; exit 1)
+	@grep "^place:" $(@D)/place.log | grep -v "removing\|chain"
+
+$(EQUIV_NETLIST): $(PLACE_DEF) ;
+
+# Picture of the placed layout
+$(PICTURE): $(STAMPS)/picture.sha256
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail $(@D)/picture.log; exit 1)
+
+# Equivalence of the placed netlist with the RTL
+$(EQUIV_DIR)/pass: $(STAMPS)/eqcheck.sha256
+	$(EQUIV_RUN)
+	touch $@
+
+eqcheck: $(EQUIV_DIR)/pass
+
+# Sign-off's early checks on the placed layout
+early: $(PLACE_DEF)
+	signoff run signoff/arcus_det.toml -j 4 --early $(PLACE_DEF) --out $(BUILD)/signoff/arcus_det.early
+
+# Own checks of the placed layout against the floorplan plan
+check-floorplan: $(PLACE_DEF)
+	CHECK_DEF=$(PLACE_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+	bash tests/floorplan/run.sh
+
+ci-flow: place check-floorplan eqcheck early picture
+
+clean-flow:
+	rm -rf $(FLOW)

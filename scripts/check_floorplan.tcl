@@ -1,0 +1,281 @@
+# Floorplan and scan check of a placed layout
+
+source flow/settings.tcl
+set def_file $::env(CHECK_DEF)
+set utilization_band {0.49 0.57}
+set aspect_tolerance 0.01
+set chain_count [expr {$core_chains + $lite_chains}]
+
+# Read the layout
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {ok message} {
+  if {$ok} {
+    puts "check_floorplan: pass $message"
+  } else {
+    puts "check_floorplan: FAIL $message"
+    incr ::failures
+  }
+}
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Outline
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+check [expr {abs($aspect - 1.5) <= 1.5 * $aspect_tolerance}] [format "core %.2f x %.2f um is 3:2 (%.3f)" $core_width $core_height $aspect]
+
+# Utilization: cells and taps, no fill or decap, plus macros, over the core
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+lassign $utilization_band low high
+check [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "utilization %.1f%% lies in %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+
+# Macros: eight on the north edge in facing pairs, three on the east edge
+set north {}
+set east {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set name [$inst getName]
+  check [expr {$orient in {R0 MY}}] "$name is $orient, R0 or MY"
+  if {[[$inst getMaster] getName] in {fakeram7_256x256 fakeram_256x128}} {
+    check [expr {[$box yMax] == [$core yMax]}] "$name is flush with the core's top edge"
+    lappend north [list [$box xMin] [$box xMax] $orient [[$inst getMaster] getName] $name]
+  } else {
+    check [expr {[$core xMax] - [$box xMax] < $dbu && $orient eq "R0"}] "$name stands on the east edge, pins to the west"
+    lappend east $name
+  }
+}
+check [expr {[llength $north] == 8 && [llength $east] == 3}] "8 north and 3 east macros ([llength $north], [llength $east])"
+set north [lsort -integer -index 0 $north]
+set expected_masters {fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram7_256x256 fakeram7_256x256 fakeram7_256x256 fakeram7_256x256}
+check [expr {[lmap item $north {lindex $item 3}] eq $expected_masters}] "row buffers lie west of the weights"
+set channel_boxes {}
+foreach {left right} $north {
+  lassign $left left_lx left_ux left_orient master
+  lassign $right right_lx right_ux right_orient
+  set channel [um [expr {$right_lx - $left_ux}]]
+  set planned [expr {$master eq "fakeram7_256x256" ? $weight_channel : $row_buffer_channel}]
+  check [expr {$left_orient eq "MY" && $right_orient eq "R0"}] "[lindex $left 4] and [lindex $right 4] face each other"
+  check [expr {abs($channel - $planned) < 1.0}] [format "channel of %.2f um, planned %.1f um" $channel $planned]
+  lappend channel_boxes [list $left_ux $right_lx]
+}
+
+# Keep-outs: no row within the halo of a macro, and a soft blockage in each channel
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu) - 1}]
+  set crossing 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo && [$row_box xMax] > [$box xMin] - $halo &&
+        [$row_box yMin] < [$box yMax] + $halo && [$row_box yMax] > [$box yMin] - $halo} {
+      incr crossing
+    }
+  }
+  check [expr {$crossing == 0}] "no row within $macro_halo um of [$inst getName] ($crossing)"
+}
+foreach channel $channel_boxes {
+  lassign $channel lx ux
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] <= $lx && [$box xMax] >= $ux} {
+      set covered 1
+    }
+  }
+  check $covered [format "soft blockage over the channel at x %.1f um" [um $lx]]
+}
+
+# Pins: data and AXI4-Lite on the west edge, clocks and resets at its south end, the rest on the south edge
+proc port_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    return west
+  } elseif {[$box yMin] == [$die yMin]} {
+    return south
+  } elseif {[$box xMax] == [$die xMax]} {
+    return east
+  }
+  return north
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side [port_side $bterm]
+  if {$name in $corner_ports} {
+    set height [um [expr {[[$bterm getBBox] yMax] - [$core yMin]}]]
+    check [expr {$side eq "west" && $height <= $corner_span}] [format "%s on the %s edge, %.1f um above the core's bottom" $name $side $height]
+  } elseif {[regexp {^(pix_|axil_)} $name]} {
+    check [expr {$side eq "west"}] "$name on the $side edge, planned west"
+  } else {
+    check [expr {$side eq "south"}] "$name on the $side edge, planned south"
+  }
+}
+
+# Supplies: pins on M9, M8 and M9 for supplies only, no supply straps on M7
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {!$supply && $layer in {M8 M9}} {
+        check 0 "signal net [$net getName] has a wire on $layer"
+      }
+      if {$supply && $layer eq "M7"} {
+        check 0 "supply net [$net getName] has a strap on M7"
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        set layer [[$shape getTechLayer] getName]
+        if {$supply} {
+          check [expr {$layer eq "M9"}] "supply pin [$bterm getName] on $layer"
+        } elseif {$layer in {M8 M9}} {
+          check 0 "signal pin [$bterm getName] on $layer"
+        }
+      }
+    }
+  }
+}
+lassign [split $signal_layers -] lowest highest
+check [expr {$highest eq "M7" && $lowest in {M1 M2 M3}}] "signals route on $signal_layers, M8 and M9 carry supplies only"
+
+# Scan chains: follow each from its scan input through SI and QN to its scan output
+proc clock_source {net} {
+  for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set upstream "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach pin {CLK A} {
+          if {[set input [[$iterm getInst] findITerm $pin]] ne "NULL"} {
+            set upstream [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $upstream
+  }
+  return ""
+}
+# List the scan inputs and ports that a net reaches, through buffers and inverters
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  for {set step 0} {$step < 8 && [llength $nets]} {incr step} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SI"} {
+          lappend flops $inst
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $flops $ports]
+}
+set chains {}
+for {set index 0} {$index < $core_chains} {incr index} {
+  lappend chains "scan_in\[$index\]" "scan_out\[$index\]"
+}
+lappend chains scan_lite_in scan_lite_out
+set chained {}
+set found 0
+set instance_count [llength [$block getInsts]]
+foreach {input output} $chains {
+  set bterm [$block findBTerm $input]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    check 0 "chain from $input exists"
+    continue
+  }
+  set net [$bterm getNet]
+  set clocks {}
+  set length 0
+  set synchronizers 0
+  set branches 0
+  set ends 0
+  while {$length <= $instance_count} {
+    lassign [scan_loads $net] flops ports
+    if {[llength $flops] != 1} {
+      set branches [llength $flops]
+      set ends [expr {$ports eq [list $output]}]
+      break
+    }
+    set flop [lindex $flops 0]
+    dict set chained [$flop getName] 1
+    dict set clocks [clock_source [[$flop findITerm CLK] getNet]] 1
+    if {[string match DFFASRHQN* [[$flop getMaster] getName]] || [string match *sync_n* [$flop getName]]} {
+      incr synchronizers
+    }
+    set net [[$flop findITerm QN] getNet]
+    incr length
+  }
+  if {$ends && $length > 0 && $branches == 0} {
+    incr found
+  }
+  check [expr {$ends && $length > 0 && $branches == 0}] "chain $input to $output, $length flops"
+  check [expr {[dict size $clocks] == 1}] "chain $input has one clock ([dict keys $clocks])"
+  check [expr {$synchronizers == 0}] "chain $input holds no synchronizer stage"
+}
+check [expr {$found == $chain_count}] "$found of $chain_count chains are complete"
+set loose 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    incr loose
+  }
+}
+check [expr {$loose == 0}] "every scan flop is on a chain ($loose left over)"
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,38 @@
+#!/bin/bash
+# Floorplan check on bad inputs: a weight macro turned to R180 must fail it
+
+cd "$(dirname "$0")/../.."
+work=$(mktemp -d)
+passed=0
+failed=0
+
+# Run the check and expect it to fail with the given line
+expect_failure() {
+  local name=$1 def=$2 line=$3
+  echo "check_floorplan: running on $name"
+  CHECK_DEF=$def openroad -exit -no_init scripts/check_floorplan.tcl > "$work/log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -qF "$line" "$work/log"; then
+    echo "$name: rejected as expected"
+    grep "FAIL" "$work/log"
+    passed=$((passed + 1))
+  else
+    echo "$name: not rejected (exit $status)"
+    grep "check_floorplan:" "$work/log" | tail -20
+    failed=$((failed + 1))
+  fi
+}
+
+# Tiny layout of the macros alone
+expect_failure "tiny macro layout" tests/floorplan/bad_orientation.def "FAIL w1 is R180, R0 or MY"
+
+# The placed layout with one weight bank turned over, where one is there
+placed=build/flow/place/arcus_det.def
+if [ -f $placed ]; then
+  sed -E '/g_bank\\\[1\\\]\.u_sram\.g_256x256\.u_macro fakeram7_256x256/ s/\) N ;$/) S ;/' $placed > "$work/turned.def"
+  expect_failure "placed layout, weight bank 1 turned" "$work/turned.def" "is R180, R0 or MY"
+fi
+
+rm -rf "$work"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
