@@ -188,9 +188,10 @@ MAC array and weights
 
 One 256-bit weight word a cycle feeds the array. The weight fetch reads the
 bank that holds the word, registers the read data in its channel and selects
-the pair in a second register, so the word reaches the array two cycles after
-its address. The feeder's four input bytes arrive at the same time and fan out
-to the eight output lanes. Each output lane multiplies four INT8 pairs, adds
+the pair in a second register, so the word reaches the array three cycles
+after its address. The feeder's four input bytes arrive two cycles after the
+command and are registered once more in the array to meet the word, then fan
+out to the eight output lanes. Each output lane multiplies four INT8 pairs, adds
 them in a tree and accumulates into its 24-bit register, which loads instead of
 adding on the first cycle of an output. The accumulators update every cycle
 while the array is on.
@@ -359,7 +360,8 @@ overflows and needs no ready signal.
      - Load the requantizer parameters of a group, issued on a drained pipeline
    * - ``feed_data``
      - 32
-     - Four INT8 inputs, two cycles after the command, from the feeder
+     - Four INT8 inputs, two cycles after the command, from the feeder. The
+       weight word follows one cycle later
    * - ``datapath_busy``
      - 1
      - From the datapath: some output or write is still in flight
