@@ -116,16 +116,18 @@ module arcus_row_buffer
 
   // Merge the new half
   always_comb begin
-    merged_word = merge_word;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       logic signed [7:0] old_byte;
       logic signed [7:0] new_byte;
-      old_byte = merge_word[{merge_upper, 3'(i), 3'b000} +: 8];
-      new_byte = merge_data[8 * i +: 8];
-      if (merge_max && (old_byte > new_byte)) begin
-        new_byte = old_byte;
+      old_byte = merge_word[8 * i +: 8];
+      new_byte = merge_data[8 * (i % 8) +: 8];
+      if ((i >= 8) != merge_upper) begin
+        merged_word[8 * i +: 8] = old_byte;
+      end else if (merge_max && (old_byte > new_byte)) begin
+        merged_word[8 * i +: 8] = old_byte;
+      end else begin
+        merged_word[8 * i +: 8] = new_byte;
       end
-      merged_word[{merge_upper, 3'(i), 3'b000} +: 8] = new_byte;
     end
   end
 
