@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+"""Bad inputs for the own checks."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def section(text, name):
+    """Return the start and end offsets of a DEF section's body."""
+    start = re.search(rf"^{name} \d+ ;\n", text, re.M)
+    end = re.search(rf"^END {name}\n", text, re.M)
+    if not start or not end:
+        sys.exit(f"bad_inputs: no {name} section")
+    return start.end(), end.start()
+
+
+def add_components(text, master, count):
+    """Add unplaced instances of one master."""
+    begin, end = section(text, "COMPONENTS")
+    total = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1)) + count
+    extra = "".join(f"    - bad_{master}_{index} {master} ;\n" for index in range(count))
+    text = text[:end] + extra + text[end:]
+    return re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {total} ;", text, count=1, flags=re.M)
+
+
+def more_cells(text):
+    return add_components(text, "BUFx2_ASAP7_75t_R", 20000)
+
+
+def more_decap(text):
+    return add_components(text, "DECAPx10_ASAP7_75t_R", 20000)
+
+
+def slvt(text):
+    """Turn every LVT and RVT cell into its SLVT twin."""
+    begin, end = section(text, "COMPONENTS")
+    body = re.sub(r" ((?!TAPCELL)\w+)_ASAP7_75t_(?:R|L) ", r" \1_ASAP7_75t_SL ", text[begin:end])
+    return text[:begin] + body + text[end:]
+
+
+def narrow_rows(text):
+    """Shorten every row by a tenth, which narrows the core."""
+    return re.sub(r"^(ROW .* DO )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) * 9 // 10}", text, flags=re.M)
+
+
+def net_statements(text):
+    begin, end = section(text, "NETS")
+    return begin, end, re.split(r"(?<=;)\n(?=    - )", text[begin:end])
+
+
+def clock_shortcut(text):
+    """Move one flop's clock pin from its tree leaf onto the root net at the port."""
+    begin, end, statements = net_statements(text)
+    flops = set(re.findall(r"^    - (\S+) SDFH\w+ ", text, re.M))
+    root = next(index for index, statement in enumerate(statements) if statement.startswith("    - clk ("))
+    for index, statement in enumerate(statements):
+        if index == root:
+            continue
+        for name in re.findall(r"\( (\S+) CLK \)", statement):
+            if name in flops:
+                statements[index] = statement.replace(f"( {name} CLK )", "", 1)
+                statements[root] = statements[root].replace("( PIN clk )", f"( PIN clk ) ( {name} CLK )", 1)
+                print(f"bad_inputs: {name}/CLK moved onto net clk")
+                return text[:begin] + "\n".join(statements) + text[end:]
+    sys.exit("bad_inputs: no flop clock pin off the root net")
+
+
+def signal_on_m8(text):
+    """Give one signal net a wire on M8."""
+    begin, end, statements = net_statements(text)
+    for index, statement in enumerate(statements):
+        if statement.startswith("    - det_tvalid "):
+            statements[index] = statement[:-1].rstrip() + "\n      + ROUTED M8 ( 100000 100000 ) ( 110000 * ) ;"
+            return text[:begin] + "\n".join(statements) + text[end:]
+    sys.exit("bad_inputs: no net det_tvalid")
+
+
+def supply_pin_m8(text):
+    """Move the first VDD pin shape down to M8."""
+    begin, end = section(text, "PINS")
+    body = text[begin:end]
+    start = body.index("    - VDD ")
+    layer = body.index("+ LAYER M9", start)
+    body = body[:layer] + "+ LAYER M8" + body[layer + len("+ LAYER M9"):]
+    return text[:begin] + body + text[end:]
+
+
+def scan_enable_cut(text):
+    """Hold the scan enable of one chained flop low, so the chain takes functional data there."""
+    match = re.search(r"(SDFHx\d_ASAP7_75t_\w+ \S+\s+\(.*?\.SE\()([^)]*)(\))", text, re.S)
+    print(f"bad_inputs: scan enable of {match.group(1).split()[1]} tied low")
+    return text[:match.start(2)] + "1'b0" + text[match.end(2):]
+
+
+def chain_cut(text):
+    """Tie the scan input of the first scan flop low, which cuts its chain in two."""
+    match = re.search(r"(SDFHx\d_ASAP7_75t_\w+ \S+\s+\(.*?\.SI\()([^)]*)(\))", text, re.S)
+    print(f"bad_inputs: scan input of {match.group(1).split()[1]} tied low")
+    return text[:match.start(2)] + "1'b0" + text[match.end(2):]
+
+
+def heavy_clock_leaf(text):
+    """Make the wires of one leaf net of the core clock tree twenty times heavier."""
+    names = dict(re.findall(r"^(\*\d+) (\S+)$", text[:text.index("*PORTS")], re.M))
+    leaf = next(index for index, name in names.items() if re.match(r"clknet_leaf_\d+_clk_root$", name))
+    start = text.index(f"*D_NET {leaf} ")
+    end = text.index("*END", start)
+
+    # Scale the total, every capacitance and every resistance of that net
+    def scale(line):
+        fields = line.split()
+        if line.startswith("*D_NET") or (len(fields) >= 3 and fields[0].isdigit()):
+            fields[-1] = f"{float(fields[-1]) * 20:g}"
+            return " ".join(fields)
+        return line
+    body = "\n".join(scale(line) for line in text[start:end].split("\n"))
+    print(f"bad_inputs: net {names[leaf]} made twenty times heavier")
+    return text[:start] + body + text[end:]
+
+
+def waiting_reset(text):
+    """Leave the AXI4-Lite slave's busy flag out of its reset, so that its readies stay unknown."""
+    reset = "      waiting <= 1'b0;\n"
+    if reset not in text:
+        sys.exit("bad_inputs: no reset of waiting")
+    return text.replace(reset, "", 1)
+
+
+EDITS = {
+    "more_cells": more_cells,
+    "more_decap": more_decap,
+    "slvt": slvt,
+    "narrow_rows": narrow_rows,
+    "clock_shortcut": clock_shortcut,
+    "signal_on_m8": signal_on_m8,
+    "supply_pin_m8": supply_pin_m8,
+    "scan_enable_cut": scan_enable_cut,
+    "chain_cut": chain_cut,
+    "heavy_clock_leaf": heavy_clock_leaf,
+    "waiting_reset": waiting_reset,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("edit", choices=sorted(EDITS))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    arguments = parser.parse_args()
+    text = Path(arguments.source).read_text()
+    edited = EDITS[arguments.edit](text)
+    if edited == text:
+        sys.exit(f"bad_inputs: {arguments.edit} changed nothing in {arguments.source}")
+    Path(arguments.target).write_text(edited)
+    print(f"bad_inputs: wrote {arguments.target} ({arguments.edit})")
+
+
+if __name__ == "__main__":
+    main()
