@@ -448,8 +448,10 @@ slots of 80 words: slot ``s`` lies in bank ``s mod 4`` from word
 A 3x3 layer's ring holds three rows in slots ``base``, ``base + 1`` and
 ``base + 2``, and input row ``y`` goes to slot ``base + (y mod 3)``. A row is
 at most 80 words (1,280 bytes). A 1x1 layer's ring holds one row, whose word
-``w`` lies in bank ``w mod 4`` at word ``80 * (base div 4) + (w div 4)``.
-Rings must not overlap. The reference program uses bases 0, 3, 6 and 9 for
+``w`` lies in bank ``w mod 4`` at word ``80 * (base div 4) + (w div 4)``, so it takes the same words of all four
+banks and the low two bits of its base are ignored. Slots 12 to 15 end at word
+255, so a 1x1 ring there holds at most 64 words, and a 3x3 ring there at most
+16 words a row. Rings must not overlap. The reference program uses bases 0, 3, 6 and 9 for
 its 3x3 layers and 12 for the head.
 
 Weights and parameters

@@ -153,9 +153,10 @@ The sequencer keeps, for every layer, the number of input rows written into
 its ring and the number of output rows done. A conv row ``y`` of a 3x3 layer
 is runnable when input rows up to ``y + 1`` (or the last row) are written and
 the slot that its output will write is free, that is when the next layer has
-finished the last row that reads the row the slot held before. Layer 0 may
-start a row once the ingress has begun the row below it, and the feeder then
-waits on the ingress word count. Among the runnable rows the sequencer takes
+finished the last row that reads the row the slot held before. A 3x3 layer 0
+may start a row once the ingress has begun the row below it, and the feeder
+then waits on the ingress word count. A 1x1 layer 0 starts a row once the
+ingress has finished it. Among the runnable rows the sequencer takes
 the one of the deepest layer. The head only runs while the box queue has room.
 
 A layer row is walked as follows, each innermost step being one MAC cycle::

@@ -247,6 +247,53 @@ def require(condition, message):
     print(f"  covered: {message}")
 
 
+def print_layers(program):
+    for index, layer in enumerate(program.layers):
+        kind = "3x3" if layer.kernel3 else "1x1"
+        print(f"    L{index} {kind}{', pool' if layer.pool else ''}  {layer.width}x{layer.height}x{layer.in_channels}"
+              f" -> {layer.out_width}x{layer.out_height}x{layer.out_channels}  IG {layer.in_groups}, "
+              f"OG {layer.out_groups}, ring {layer.ring_base}")
+
+
+def detections_from(program, start, values):
+    # Run the layers from index start on the given input, then decode and suppress
+    for layer in program.layers[start:]:
+        values = model.run_layer(program, layer, values)
+    suppressor = model.Suppressor(program.iou_max, program.due_margin, program.grid_shift)
+    for row, box in model.head_outputs(program, values):
+        if box is None:
+            suppressor.end_row(row)
+        elif box.score >= program.score_min:
+            suppressor.offer(box, row)
+    suppressor.flush()
+    return sorted(box.word() for box in suppressor.emitted)
+
+
+def layer_inputs(image, outputs):
+    return [model.layer0_input(image)] + list(outputs[:-1])
+
+
+def stale_output(program, layer, inputs, rows):
+    # Compute the given conv rows as if the newest input row they read were
+    # still the one that its slot held before: three rows back in a 3x3 ring,
+    # one row back in a 1x1 ring, zero before the first.
+    kernel = model.unpack_weights(program, layer)
+    bias, scale, shift = model.unpack_params(program, layer)
+    conv = model.requantize(model.accumulate(inputs, kernel), bias, scale, shift, layer.relu)
+    depth = 3 if layer.kernel3 else 1
+    for y in rows:
+        newest = min(y + 1, layer.height - 1) if layer.kernel3 else y
+        changed = inputs.copy()
+        changed[newest] = inputs[newest - depth] if newest >= depth else 0
+        conv[y] = model.requantize(model.accumulate(changed, kernel), bias, scale, shift, layer.relu)[y]
+    return model.max_pool(conv) if layer.pool else conv
+
+
+def stale_rows(program, inputs, index, rows):
+    layer = program.layers[index]
+    return detections_from(program, index + 1, stale_output(program, layer, inputs[index], rows))
+
+
 def pick_score_min(scores, target):
     ranked = sorted(scores, reverse=True)
     return int(ranked[target - 1])
@@ -545,6 +592,89 @@ def case_reset_traffic(folder):
     require(all(len(frame.detections) > 0 for frame in result.frames), "both frames have detections")
 
 
+def case_deep(folder):
+    rng = np.random.default_rng(1008)
+    width, height = 8, 64
+
+    # Give every 1x1 layer a one-word row in bank 0 of its own group, so that
+    # the four 3x3 rings fit in the other three banks
+    shapes = [(True, True, 1, 2, 1), (True, True, 4, 1, 5), (False, False, 2, 2, 0), (True, False, 4, 1, 9),
+              (False, False, 2, 2, 4), (True, False, 4, 1, 13), (False, False, 2, 1, 8), (False, False, 2, 3, 12)]
+    image = random_image(rng, width, height)
+    print("  activations:")
+    specs = random_network(rng, image, shapes)
+    settings = decoder_settings([(4, 4), (8, 4), (4, 8)], ex_max=1024, grid_shift=2)
+
+    trial = build_program(width, height, specs, **settings)
+    settings["score_min"] = pick_score_min(model.run_frame(trial, image).scores, 24)
+    program = build_program(width, height, specs, **settings)
+    print(f"  SCORE_MIN {program.score_min:#06x}, due margin {program.due_margin}")
+    print_layers(program)
+
+    _, first = write_case(folder, program, frame_beats(image))
+    inputs = layer_inputs(image, first.layer_outputs)
+    require(detections_from(program, 0, inputs[0]) == first.words, "detections rebuilt from the layer inputs")
+    require(len(program.layers) == model.MAX_LAYERS, "eight layers, the head last")
+    require(8 <= first.passed <= 40 and len(first.detections) >= 5,
+            f"{first.passed} boxes pass the threshold, {len(first.detections)} detections")
+    require(first.counts["due_before_compare"] + first.counts["due_at_row_end"] > 0,
+            "due boxes leave before the frame ends")
+
+    # Start each layer one input row early and see the detections move
+    for index, layer in enumerate(program.layers):
+        rows = range(layer.height)
+        require(stale_rows(program, inputs, index, rows) != first.words,
+                f"layer {index} reading a stale newest row changes the detections")
+    for index in (5, 6, 7):
+        layer = program.layers[index]
+        moved = sum(stale_rows(program, inputs, index, [y]) != first.words for y in range(layer.height))
+        require(moved == layer.height,
+                f"layer {index}: a stale newest row in any one of its {layer.height} rows changes the detections")
+
+
+def case_pointwise(folder):
+    rng = np.random.default_rng(1009)
+    width, height = 32, 32
+
+    # Put the 1x1 rings in whole groups and the 3x3 rings in slots 8 and 12
+    shapes = [(False, False, 1, 2, 0), (True, True, 4, 1, 8), (False, False, 2, 1, 4), (True, False, 2, 3, 12)]
+    image = random_image(rng, width, height)
+    print("  activations:")
+    specs = random_network(rng, image, shapes)
+    settings = decoder_settings([(4, 4), (8, 4), (4, 8)], ex_max=1024, grid_shift=1)
+
+    trial = build_program(width, height, specs, **settings)
+    settings["score_min"] = pick_score_min(model.run_frame(trial, image).scores, 24)
+    program = build_program(width, height, specs, **settings)
+    print(f"  SCORE_MIN {program.score_min:#06x}, due margin {program.due_margin}")
+    print_layers(program)
+
+    _, first = write_case(folder, program, frame_beats(image))
+    inputs = layer_inputs(image, first.layer_outputs)
+    require(detections_from(program, 0, inputs[0]) == first.words, "detections rebuilt from the layer inputs")
+    require(8 <= first.passed <= 40 and len(first.detections) >= 5,
+            f"{first.passed} boxes pass the threshold, {len(first.detections)} detections")
+
+    # Report the write rate of each 1x1 layer into the next ring
+    pointwise = [index for index, layer in enumerate(program.layers[:-1]) if not layer.kernel3]
+    rates = {}
+    for index in pointwise:
+        layer = program.layers[index]
+        rates[index] = layer.in_groups * (2 if layer.pool else 1)
+        writes = layer.out_height * layer.out_width * layer.out_groups
+        print(f"    L{index} 1x1 IG {layer.in_groups}{', pool' if layer.pool else ''}: a half-word write every "
+              f"{rates[index]} MAC cycles, {writes} writes, into the 3x3 ring of L{index + 1}")
+    require(rates[0] == 1 and 2 in rates.values(), "1x1 layers write every MAC cycle and every second cycle")
+    require(all(program.layers[index + 1].kernel3 for index in pointwise), "every 1x1 layer feeds a 3x3 layer")
+
+    # Repeat the third write of every four and see the detections move
+    for index in pointwise:
+        slipped = inputs[index + 1].copy()
+        slipped[:, 3::4] = slipped[:, 2::4]
+        require(detections_from(program, index + 1, slipped) != first.words,
+                f"layer {index}: a repeated write in every four changes the detections")
+
+
 # Case files read back
 
 def read_lines(path):
@@ -610,6 +740,8 @@ CASES = {
     "pixels": case_pixels,
     "frame_errors": case_frame_errors,
     "reset_traffic": case_reset_traffic,
+    "deep": case_deep,
+    "pointwise": case_pointwise,
 }
 
 
