@@ -65,6 +65,7 @@
       "+test=stress",
       "+test=dense",
       "+test=directed",
+      "+test=layers",
       "+test=frame_errors",
       "+test=core_reset",
       "+test=lite_reset",

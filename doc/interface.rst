@@ -149,12 +149,14 @@ every flip-flop is cleared.
        stay low until the reset ends. A frame cut by the reset has no trailer,
        so the detection receiver must share ``rst_n``. An AXI4-Lite transfer
        whose address (and, for a write, data) was accepted before the core
-       reset completes with SLVERR. The slave then holds ``axil_awready``,
+       reset completes with SLVERR, unless its OKAY response was already
+       offered by the third rising ``clk`` edge after ``rst_n`` fell. The slave then holds ``axil_awready``,
        ``axil_wready`` and ``axil_arready`` low until the core reset has
        ended. SRAM contents (weights, tables) are not cleared
    * - ``lite_rst_n`` low
      - Clears the AXI4-Lite slave. A transfer in flight is dropped with no
-       response. The core side of the request and response is cleared over
+       response: ``axil_bvalid`` and ``axil_rvalid`` are low from the third
+       rising ``lite_clk`` edge after ``lite_rst_n`` falls. The core side of the request and response is cleared over
        the timed path between the clocks, and the ready outputs stay low until
        that is done. The engine finishes its frame with the configuration it
        has. Core registers keep their values
@@ -326,14 +328,16 @@ read or write of an address outside the map returns SLVERR, with read data 0.
      - PERF_FRAME
      - RO
      - 0
-     - Cycles from the first pixel beat to the trailer beat, last completed frame, saturating
+     - Clock edges from the cycle of the frame's first pixel beat (the one with
+       ``pix_tuser``) to the cycle of its trailer beat, last completed frame, saturating
    * - 0x003C
      - PERF_NMS
      - RO
      - 0
      - 15:0 longest interval in cycles between the starts of two consecutive
        compare passes with the store full and the second box already waiting
-       when the first pass wrote its outcome, last completed frame
+       when the first pass wrote its outcome, last completed frame. A pass
+       repeated after a FIFO wait and a marker's pass start no counted interval
    * - 0x0100 + 16 L + 4 k
      - DESC L word k
      - RW, C
@@ -350,7 +354,8 @@ read or write of an address outside the map returns SLVERR, with read data 0.
      - none
      - Bits 32 s + 31 to 32 s of weight word a (0 to 1,023)
 
-Access C means configuration. While ``STATUS.BUSY`` is high, a write to a
+Writes to read-only registers return OKAY and change nothing, and bits
+outside the listed fields read 0. Access C means configuration. While ``STATUS.BUSY`` is high, a write to a
 configuration address and any access to the table or weight window returns
 SLVERR and changes nothing (a read returns 0). Registers can be read at any
 time. ``BUSY`` is high while ``RUN`` is set and while a frame is in progress.

@@ -1,0 +1,273 @@
+Arcus-DET verification
+======================
+
+The testbench ``arcus_det_tb`` tests Arcus-DET at its ports only. It loads a
+case written by the reference model, runs its frames through the block and
+compares every detection, trailer, status bit and counter with the case. The
+rules it checks come from Arcus-DET interface, and the review rows named below
+are those of Design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``tb/arcus_det_tb.sv``
+     - Clocks and resets, the AXI4-Lite master, the pixel source, the
+       detection receiver and scoreboard, and the runs
+   * - ``tb/arcus_tb_stream_check.sv``
+     - Checks on ``pix_tready`` and the detection stream
+   * - ``tb/arcus_tb_lite_check.sv``
+     - Checks on the AXI4-Lite outputs and ``axil_irq``
+   * - ``tb/bench.f``
+     - File list: the package, the RTL, the macro and clock gate models, then
+       the bench
+
+Running the bench
+-----------------
+
+Every run is chosen with ``+test=NAME`` and reads its cases from
+``tests/cases``, so you start it from the project root. The sign-off build
+uses Verilator:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module arcus_det_tb \
+       -f tb/bench.f -Mdir build/bench -o Vbench
+   build/bench/Vbench +test=workload +period_ns=0.925926
+
+The four-state simulator takes the same file list, the top ``arcus_det_tb``
+and the same plusargs. Its command line is kept in ``tools/``, as
+``tools/README.rst`` describes. ``+period_ns`` sets the ``clk`` period
+(0.925926 ns by default), and ``+cases=DIR`` reads the cases from another
+folder, for example one written by ``model/make_cases.py --out``.
+
+A run prints its progress with the simulated time, one line for each frame
+and a summary of each case. It ends with ``BENCH PASS``. The first error
+prints ``BENCH FAIL`` with the reason and stops the run with ``$fatal``.
+
+How a case is run
+-----------------
+
+One process makes both clocks, so ``lite_clk`` rises in the same time step as
+every second ``clk`` edge. Before each case both resets are held low for 12
+``clk`` cycles with the clocks running. The program is then written over
+AXI4-Lite, ``CTRL`` is set to ``RUN`` and ``IRQ_EN``, and the pixel beats are
+offered every cycle unless the run says otherwise. The first beat is already
+offered while the program loads, so a stopped engine must refuse it.
+
+The scoreboard takes the detections of each frame as a set. A beat that is
+not in the frame's list, or that repeats one, fails at once. The trailer must
+equal the case's trailer, which also fails a frame with missing detections.
+After the last frame the bench clears ``RUN``, waits for ``BUSY`` to fall and
+checks the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Expected
+   * - ``STATUS`` bits 4 to 1
+     - Line 0 of ``meta.hex``. Each set bit is then cleared on its own by
+       writing 1, and a write of 0 clears nothing
+   * - ``FRAME_COUNT``, ``BOX_COUNT``
+     - The number of frames, and the detections of the last frame
+   * - ``PERF_MAC``
+     - Line 2 of ``meta.hex``, read after the first frame
+   * - ``PERF_FRAME``
+     - The bench's count for the first frame, within 2 cycles. The bench
+       counts the ``clk`` edges from the one that accepts the first pixel
+       beat to the one that accepts the trailer, both included. It is
+       checked only where every frame of the case is whole
+   * - ``PERF_NMS``
+     - Not 0 and not above line 4 of ``meta.hex``, where that line is not 0
+   * - ``axil_irq``
+     - Low until the first trailer, high once it has been read with
+       ``IRQ_EN`` set, and low after ``FRAME_DONE`` is cleared
+
+The port checks run in every run from the first reset on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Rule
+     - Check
+   * - Detection beat held until taken
+     - ``det_tvalid`` stays high and ``det_tdata`` and ``det_tlast`` stay
+       unchanged while ``det_tready`` is low. A trailer has bits 63 to 32 at 0
+   * - Outputs in a core reset
+     - ``pix_tready`` and ``det_tvalid`` are low from the third rising ``clk``
+       edge after ``rst_n`` falls until ``rst_n`` rises
+   * - Pixels refused
+     - No beat is taken while the engine is stopped, or between the last beat
+       of a frame and the acceptance of its trailer
+   * - Write taken whole
+     - ``axil_awready`` equals ``axil_wready``, and no address is taken
+       without its data
+   * - Responses
+     - ``axil_bvalid`` and ``axil_rvalid`` rise only for an accepted transfer,
+       hold their data until taken and answer OKAY or SLVERR. One transfer is
+       open at a time
+   * - Readies in a reset
+     - From the fourth ``lite_clk`` edge after either reset falls, the slave's
+       readies are low until that reset is released, and its responses are low
+       in a lite reset
+   * - Known levels
+     - In four-state runs no valid, ready or ``axil_irq`` is unknown after the
+       reset, and no data is unknown while its valid is high
+   * - Scan outputs
+     - ``scan_out`` and ``scan_lite_out`` are tied low
+
+Two watchdogs end a run that hangs. One fails after 400,000 ``clk`` cycles
+without a pixel, a detection or an AXI4-Lite response, and the other bounds
+the whole run by the size of its case.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 34 14 24
+
+   * - Run
+     - Cases
+     - What it covers
+     - Rule or row
+     - How it is checked
+   * - ``workload``
+     - workload
+     - Reference program on 32 rows, pixels every cycle, ``det_tready`` high
+     - Locked goal, DR-15
+     - Scoreboard. Prints ``FIGURE mac_util_pct`` as 100 times line 2 of
+       ``meta.hex`` over the bench's count, and the real lane share (line 3
+       over 32 times the count). Fails below 85
+   * - ``stress``
+     - stress
+     - Full store, eviction, ties and draining, with ``det_tready`` low for 600
+       to 3,000 cycles at a time and high for 20 to 220
+     - DR-6, DR-7, DR-14, DR-16, DR-17, R2-1
+     - Scoreboard. Prints ``FIGURE nms_box_cycles`` from ``PERF_NMS`` and
+       fails above 138 or at 0. ``PERF_FRAME`` gives the frame's total time
+   * - ``dense``
+     - dense
+     - Every anchor a box, two frames. ``RUN`` is cleared halfway through the
+       first frame, which must complete. The engine must then refuse pixels
+       for 2,000 cycles until ``RUN`` is set again
+     - DR-2, DR-16, RUN cleared during a frame
+     - Scoreboard, ``BUSY`` and ``FRAME_DONE``
+   * - ``directed``
+     - directed, pixels
+     - Suppression rules, ties, ``seq`` order, clamping at the frame edges,
+       threshold, negative objectness, colours 0, 127, 128 and 255
+     - DR-3, DR-4, DR-5
+     - Scoreboard
+   * - ``layers``
+     - deep, pointwise
+     - All eight descriptors with 1x1 and 3x3 layers in turn, and 1x1 layers
+       whose requantizer writes every one or two cycles
+     - Layer program, row buffer rings
+     - Scoreboard, ``PERF_MAC`` and ``PERF_FRAME``
+   * - ``frame_errors``
+     - frame_errors
+     - Beats before the start of frame, a short line, a long line and
+       ``pix_tuser`` inside a frame
+     - Pixel input
+     - Scoreboard and ``STATUS`` (``SOF_ERR``, ``LINE_ERR``)
+   * - ``core_reset``
+     - reset_traffic
+     - ``rst_n`` alone, first across single transfers at 11 timings, then
+       twice in mid-traffic, and the case afterwards
+     - DR-8, R2-2, R2-3, R2-4
+     - See below
+   * - ``lite_reset``
+     - reset_traffic
+     - ``lite_rst_n`` alone with a weight read in flight, then with a write
+       in flight while the frames run
+     - DR-8, R2-3
+     - See below
+   * - ``handshake``
+     - directed, dense
+     - Response readies toggled every cycle with reads and writes running
+       beside the frames, then ``det_tready`` toggled every cycle with 30% of
+       pixel cycles left empty. Reads and writes offered together, and write
+       address and data offered apart
+     - DR-1, AXI4-Lite behaviour
+     - Scoreboard, response checks, order of acceptance
+   * - ``registers``
+     - none
+     - Reset values, read and write of every field, ignored address bits,
+       read-only registers, strobes, unmapped addresses, table and weight
+       windows, access while ``BUSY``, ``SOF_ERR`` and write-1-to-clear
+     - Register map
+     - Read back after each step, and after stopping
+
+The ``workload`` run is the one whose activity gives the power figures.
+Two of the twelve run slots are left free.
+
+Core reset
+~~~~~~~~~~
+
+The run first cuts single transfers with the engine stopped. A read or a
+write of ``SCORE_MIN`` is offered, and ``rst_n`` falls 0 to 10 half ``clk``
+cycles later, for 24 cycles. A transfer taken before the release must answer
+SLVERR, unless its response was already offered by the third ``clk`` edge
+after ``rst_n`` fell, in which case it answers OKAY with the old value. A
+transfer taken after the release must answer OKAY with the reset value. The
+register must then hold the value that the response implies. At least one
+timing must leave the transfer in flight and answer SLVERR, and the last such
+timing is used for the two cuts in mid-traffic.
+
+For those two cuts the program is loaded and the frames start with
+``det_tready`` low, so that a detection waits on the port and pixels are still
+offered. The first cut has a read of ``ID`` in flight and holds ``rst_n`` low
+for 40 cycles. The read must answer SLVERR, and a read offered during the reset
+must wait for its end. The second cut has a write to ``CTRL`` in flight and a
+pulse of a third of a cycle. The write must answer SLVERR, and a read offered
+in the first ``lite_clk`` cycle after the pulse must be accepted within 8
+cycles. After each cut no beat may leave the block, so the cut frame has no
+trailer, pixels must be refused, every register must read its reset value,
+and table and weight words must keep the program's values. The case is then
+run through with the register writes alone, which also shows that the
+memories kept their contents.
+
+Lite reset
+~~~~~~~~~~
+
+With the program loaded and the engine stopped, ``lite_rst_n`` falls a quarter
+cycle after a weight read is accepted and stays low for 10 ``lite_clk``
+cycles. The read must get no response. A read offered in the first cycle
+after the release must be accepted within 8 cycles and return the program's
+``FRAME_SIZE``, and the weight word must be unchanged. The frames then start,
+and halfway through the pixels a write to ``CTRL`` is cut the same way. The
+frames must still match the case exactly, ``CTRL`` and the configuration must
+keep their values, and a write in the first cycle after the release must
+complete normally.
+
+Open points
+-----------
+
+The bench takes these readings where Arcus-DET interface leaves room.
+
+- A response that is already offered when the core reset acts, by the third
+  ``clk`` edge after ``rst_n`` falls, stays as it is, so that transfer
+  completes OKAY. Every other transfer accepted before the reset ends answers
+  SLVERR.
+- A response in the first three ``lite_clk`` edges after ``lite_rst_n`` falls
+  is not counted as an answer to the dropped transfer.
+- A write to a read-only register may answer either way. The bench checks
+  only that the value is unchanged.
+- Register bits outside the fields are written as 0, and reads of them are
+  not checked.
+- ``PERF_FRAME`` is checked within 2 cycles, since its first and last counted
+  edges are not defined.
+
+Not covered
+-----------
+
+The bench does not set a sticky bit in the same cycle as a write clears it,
+because the ports give no control of that cycle. It runs in the func mode
+only, with ``scan_en`` and ``test_mode`` low. The full 320x192 frame is not
+run, since the workload case stops at 32 rows to keep every run short.
