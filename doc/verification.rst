@@ -271,3 +271,33 @@ The bench does not set a sticky bit in the same cycle as a write clears it,
 because the ports give no control of that cycle. It runs in the func mode
 only, with ``scan_en`` and ``test_mode`` low. The full 320x192 frame is not
 run, since the workload case stops at 32 rows to keep every run short.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. In
+the run on commit 413ac59 the bench caught 26 of 30 and 19 of 20, against
+bars of 26 and 14. The deep and pointwise cases were added to catch a mutant
+of layer 5's row bookkeeping and one of the requantizer's write queue, which
+the first run left alive. These survive, and each is listed as a weakness of
+the bench rather than hidden:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no port shows it
+   * - The MAC array clock gate's test enable stuck at 1, at the gate and at
+       the ``scan_en | test_mode`` that drives it
+     - The array's clock then runs while it is idle. Idle cycles feed zeros
+       and no valid flag, so only power changes
+   * - ``weight_req`` set instead of cleared by the core reset
+     - The weight fetch is in reset in the same cycles and ignores it
+   * - The ingress's look-ahead of a free line inverted when a line closes
+     - ``pix_tready`` changes for one cycle at a line end. The two-entry
+       beat queue holds what it takes, so no pixel is lost or misplaced,
+       and the bench does not hold ``pix_tready`` to an exact cycle
+   * - The requantizer's even-column hold loaded on every result
+     - The odd column that reads it always follows its even column
+       directly, because output groups are walked outermost
