@@ -8,8 +8,9 @@ SIM_TOOL := poppy
 # Synthesis: output folder, constraints, then the RTL files
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
-# Layout stages: one script each, run from the project root
-LAYOUT_RUN = $(LAYOUT_TOOL) -exit
+# Layout stages: one script each, run from the project root, with the tool's own additions in hooks/
+LAYOUT_HOOK_FILES = $(sort $(wildcard tools/hooks/*.tcl))
+LAYOUT_RUN = LAYOUT_HOOKS=tools/hooks $(LAYOUT_TOOL) -exit
 
 # Equivalence: the placed netlist against the RTL, scan held off and the scan outputs removed.
 # The checker refuses links and inputs in its own folder, so it runs in the real folder on in/.
@@ -27,3 +28,5 @@ python3 -c 'import sys; print(open(sys.argv[1]).read().replace("@LIBS@", ", ".jo
   tools/eqcheck.yaml.in $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml
 endef
+
+include tools/sim.mk
