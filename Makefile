@@ -19,18 +19,29 @@ PDN_DB := $(FLOW)/pdn/arcus_det.odb
 SCAN_DB := $(FLOW)/scan/arcus_det.odb
 PLACE_DB := $(FLOW)/place/arcus_det.odb
 PLACE_DEF := $(FLOW)/place/arcus_det.def
+CTS_DB := $(FLOW)/cts/arcus_det.odb
+CTS_DEF := $(FLOW)/cts/arcus_det.def
+ROUTE_DB := $(FLOW)/route/arcus_det.odb
+ROUTE_DEF := $(FLOW)/route/arcus_det.def
+FINAL_DEF := $(FLOW)/final/arcus_det.def
+FINAL_GDS := $(FLOW)/final/arcus_det.gds
 PICTURE := $(FLOW)/picture/arcus_det.png
+FINAL_PICTURE := $(FLOW)/picture/arcus_det_final.png
 EQUIV_DIR := $(FLOW)/eqcheck
 EQUIV_NETLIST := $(FLOW)/place/arcus_det.v
 EQUIV_STAGES := $(FLOW)/synth/stages
 
-.PHONY: synth floorplan place picture eqcheck early check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan place cts route final picture picture-final eqcheck early check-floorplan ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(SCAN_DB)
 place: $(PLACE_DEF)
+cts: $(CTS_DEF)
+route: $(ROUTE_DEF)
+final: $(FINAL_GDS)
 picture: $(PICTURE)
+picture-final: $(FINAL_PICTURE)
 
 # Redo a stage only when the content of its inputs changes: each stamp is rewritten only then
 define content_stamp
@@ -46,7 +57,11 @@ $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(SETTINGS) flow/f
 $(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl))
 $(eval $(call content_stamp,scan,$(PDN_DB) $(SETTINGS) flow/scan_swap.tcl))
 $(eval $(call content_stamp,place,$(SCAN_DB) $(SDC_FILES) $(SETTINGS) flow/place.tcl))
+$(eval $(call content_stamp,cts,$(PLACE_DB) $(SDC_FILES) $(SETTINGS) flow/cts.tcl $(LAYOUT_HOOK_FILES)))
+$(eval $(call content_stamp,route,$(CTS_DB) $(SDC_FILES) $(SETTINGS) flow/route.tcl $(LAYOUT_HOOK_FILES)))
+$(eval $(call content_stamp,final,$(ROUTE_DB) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/merge_gds.py $(LAYOUT_HOOK_FILES)))
 $(eval $(call content_stamp,picture,$(PLACE_DEF) $(SETTINGS) flow/picture.tcl))
+$(eval $(call content_stamp,picture_final,$(FINAL_DEF) $(SETTINGS) flow/picture.tcl))
 $(eval $(call content_stamp,eqcheck,$(EQUIV_NETLIST) $(NETLIST) $(RTL) tools/eqcheck.yaml.in scripts/drop_ports.py))
 
 # Synthesis at the slow corner
@@ -79,11 +94,43 @@ $(PLACE_DEF): $(STAMPS)/place.sha256
 	@grep "^place:" $(@D)/place.log | grep -v "removing\|chain"
 
 $(EQUIV_NETLIST): $(PLACE_DEF) ;
+$(PLACE_DB): $(PLACE_DEF) ;
+
+# Clock tree, hold and setup repair
+$(CTS_DEF): $(STAMPS)/cts.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || (grep "^cts:" $(@D)/cts.log; tail -5 $(@D)/cts.log; exit 1)
+	@grep "^cts:" $(@D)/cts.log | grep -v "hangs on"
+
+$(CTS_DB): $(CTS_DEF) ;
+
+# Global and detailed routing, and fill
+$(ROUTE_DEF): $(STAMPS)/route.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || (grep "^route:" $(@D)/route.log; tail -5 $(@D)/route.log; exit 1)
+	@grep "^route:" $(@D)/route.log
+
+$(ROUTE_DB): $(ROUTE_DEF) ;
+
+# Final layout, netlist and GDS
+$(FINAL_GDS): $(STAMPS)/final.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/final.tcl > $(@D)/final.log 2>&1 || (grep "^final:" $(@D)/final.log; tail -5 $(@D)/final.log; exit 1)
+	@grep "^final:" $(@D)/final.log
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd platform_dir=$(FLOW_HOME)/platforms/asap7 > $(@D)/merge_gds.log 2>&1 || (tail $(@D)/merge_gds.log; rm -f $@; exit 1)
+	@grep "^merge_gds:" $(@D)/merge_gds.log
+
+$(FINAL_DEF): $(FINAL_GDS) ;
 
 # Picture of the placed layout
 $(PICTURE): $(STAMPS)/picture.sha256
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail $(@D)/picture.log; exit 1)
+
+# Picture of the routed layout
+$(FINAL_PICTURE): $(STAMPS)/picture_final.sha256
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1 || (tail $(@D)/picture_final.log; exit 1)
 
 # Equivalence of the placed netlist with the RTL
 $(EQUIV_DIR)/pass: $(STAMPS)/eqcheck.sha256
@@ -105,3 +152,16 @@ ci-flow: place check-floorplan eqcheck early picture
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Own checks of the routed design (instances, clock tree, Vt share, outline, layers, scan shift, four-state reset)
+-include scripts/checks.mk
+
+# Continuous integration: the model, the bench with mutants, the flow through placement and the own checks
+.PHONY: ci signoff
+ci:
+	bash scripts/ci.sh
+
+# Whole sign-off of the routed design, then the own checks on it
+signoff: final picture-final
+	signoff run signoff/arcus_det.toml -j 4 --out $(BUILD)/signoff/arcus_det
+	$(MAKE) -k checks

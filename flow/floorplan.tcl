@@ -137,7 +137,7 @@ foreach {left right} $row_buffers {
   set x [snap [expr {$channel_lx + $row_buffer_channel}] $site_width up]
   place_macro -macro_name $right -location [list $x $north_y] -orientation R0
   lappend channels [list $channel_lx $x $north_y]
-  set x [snap [expr {$x + [master_width $right]}] $site_width up]
+  set x [snap [expr {$x + [master_width $right] + $macro_gap}] $site_width up]
 }
 set row_buffer_ux $x
 
@@ -149,7 +149,7 @@ foreach {east west} [lreverse $weights] {
   set x [snap [expr {$x - $weight_channel - [master_width $west]}] $site_width down]
   place_macro -macro_name $west -location [list $x $north_y] -orientation MY
   lappend channels [list [expr {$x + [master_width $west]}] $channel_ux $north_y]
-  set x [snap [expr {$x - [master_width [lindex $weights 0]]}] $site_width down]
+  set x [snap [expr {$x - $macro_gap - [master_width [lindex $weights 0]]}] $site_width down]
 }
 set weight_lx [expr {$x + [master_width [lindex $weights 0]]}]
 if {$weight_lx < $row_buffer_ux} {

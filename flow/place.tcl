@@ -140,7 +140,7 @@ foreach flops [stripes [dict get $domains clk] $core_chains] input $core_inputs 
 lappend chains [list scan_lite_in scan_lite_out [snake [dict get $domains lite_clk] $band]]
 
 # Stitch each chain from its scan input to its scan output, which gets a buffer of its own
-set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set port_buffer [$db findMaster $port_buffer_cell]
 set stitched 0
 set old_drivers {}
 foreach chain $chains {
@@ -198,6 +198,22 @@ while {[llength $old_drivers]} {
       }
     }
   }
+}
+global_connect
+
+# Give every port that meets logic a buffer of its own. Unread inputs stay as they are.
+buffer_ports -buffer_cell $port_buffer_cell
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_port_names || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms] || ([llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  # Ports under case analysis are passed over by buffer_ports
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer -net_name port_net
 }
 global_connect
 

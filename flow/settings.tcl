@@ -28,8 +28,21 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macro_masters {
   lappend slow_libs $lib_dir/$macro.lib
 }
+
+# Fast corner of every Vt, from the files beside the slow ones
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set func_sdc constraints/arcus_det_func.sdc
 set thread_count 4
+
+# Run the layout tool's own additions to a step, where the tool set has them
+proc run_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+      uplevel #0 [list source $file]
+    }
+  }
+}
 
 # Stage checkpoints
 set flow_dir build/flow
@@ -41,6 +54,9 @@ set floorplan_db $flow_dir/floorplan/arcus_det.odb
 set pdn_db $flow_dir/pdn/arcus_det.odb
 set scan_db $flow_dir/scan/arcus_det.odb
 set place_db $flow_dir/place/arcus_det.odb
+set cts_db $flow_dir/cts/arcus_det.odb
+set route_db $flow_dir/route/arcus_det.odb
+set final_db $flow_dir/final/arcus_det.odb
 
 # Floorplan
 set target_utilization 0.53
@@ -49,6 +65,8 @@ set core_aspect 1.5
 set core_margin 2.16
 set site_name asap7sc7p5t
 set macro_halo 2.16
+# Macros that stand back to back keep their obstructions apart by the wide-metal spacing of M1 to M4 (0.072 um).
+set macro_gap 0.1
 set row_buffer_channel 10.0
 set weight_channel 15.0
 set east_gap 2.16
@@ -61,6 +79,8 @@ set row_step 8
 set mouth_share 0.5
 
 # Pins
+set clock_port_names {clk lite_clk}
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set pin_hor_layer M4
 set pin_ver_layer M5
 set corner_ports {clk lite_clk rst_n lite_rst_n}
@@ -97,3 +117,34 @@ set core_chains 16
 set lite_chains 1
 # The resets are bounded by set_max_delay instead of an input delay.
 set unbudgeted_ports {rst_n lite_rst_n}
+
+# Clock tree
+# The trunk from the clock pin to the root buffer runs on M6 and M7, wide and spaced. Twice the width is not in the
+# width table of either layer, so the trunk takes the next width there (0.16 um) and that width's spacing (0.072 um).
+set trunk_layers M6-M7
+set trunk_width {M6:M7 0.16}
+set trunk_spacing {M6:M7 0.072}
+set root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set clock_vt SL
+set clock_wire_layer M5
+set tree_max_skew 50
+set tree_max_slew 60
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+set lite_delay_buffer BUFx2_ASAP7_75t_SL
+# Hold repair aims past zero for the difference between estimated and extracted wires.
+set hold_margin 15
+set tree_setup_margin 15
+# The shift mode's hold checks are held by freeing the test controls in the flow's timing.
+set test_controls {scan_en test_mode}
+
+# Routing
+# M6 is the one horizontal layer over the SRAMs, where half their pins leave, so it keeps nearly all its tracks.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.05 M7 0.1}
+set route_setup_margin 5
+# After detailed routing, hold is repaired again on extracted wires wherever it has less than this in hand.
+set routed_hold_margin 10
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

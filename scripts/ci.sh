@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+export HOME="${HOME:-/tmp}"
+[ -n "$HOME" ] || export HOME=/tmp
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log and count the result
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -25 "$log"
+  fi
+}
+
+step model python3 model/test_model.py
+step cases python3 model/make_cases.py --check
+step function signoff run signoff/arcus_det.toml -j 4 --only lock,design,bench,mutants --out build/signoff/arcus_det.ci
+step flow make ci-flow
+step checks make check-tests
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
