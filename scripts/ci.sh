@@ -30,7 +30,7 @@ step() {
 
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check
-step function signoff run signoff/arcus_det.toml -j 4 --only lock,design,bench,mutants --out build/signoff/arcus_det.ci
+step function signoff run signoff/arcus_det.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/arcus_det.ci
 step flow make ci-flow
 step checks make check-tests
 
