@@ -118,8 +118,10 @@ The port checks run in every run from the first reset on.
    * - Known levels
      - In four-state runs no valid, ready or ``axil_irq`` is unknown after the
        reset, and no data is unknown while its valid is high
-   * - Scan outputs
-     - ``scan_out`` and ``scan_lite_out`` are tied low
+
+No output is judged before the first reset has acted, because gate-level
+runs start the block from random states. The scan outputs are not checked:
+they are tied low in the RTL but carry the chains in the layout's netlist.
 
 Two watchdogs end a run that hangs. One fails after 400,000 ``clk`` cycles
 without a pixel, a detection or an AXI4-Lite response, and the other bounds

@@ -22,6 +22,11 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "pix_tdata[24]", "pix_tdata[25]", "pix_tdata[26]", "pix_tdata[27]", "pix_tdata[28]", "pix_tdata[29]", "pix_tdata[30]", "pix_tdata[31]"]
+reason = "the interface ignores the byte offset of a register address and the top byte of a pixel beat"
+
 [[macro]]
 name = "fakeram7_256x256"
 
