@@ -58,3 +58,27 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.2%
+   * - `05 <05_full_signoff.rst>`_, sign-off
+     - final, GDS
+     - 43.9
+     - 0
+     - 13.7
+     - 0
+     - 64
+     - 53.3%
+   * - `06 <06_m7_pads.rst>`_, split stacks (trial)
+     - final, GDS
+     - 31.7
+     - 0
+     - 14.7
+     - 0
+     - not run
+     - 53.2%
+   * - `07 <07_final_layout.rst>`_, revised RTL, sign-off
+     - final, GDS
+     - 37.5
+     - 0
+     - 8.8
+     - 0
+     - not run
+     - 53.2%
