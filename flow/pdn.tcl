@@ -28,8 +28,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the stacked vias through M7 and between M8 and M9 as the design rules want
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $v6_cut_pitch
+# Join M8 to the crossing M5 straps, not to the parallel M6 straps, because a stack
+# over the whole M6 and M8 overlap leaves an M7 strip wider than M7 may be across.
+# Space the stacked vias through M7 and between M8 and M9 as the design rules want.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # Macro grids: M5 straps over each SRAM join its M4 rails to the core's M6

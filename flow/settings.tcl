@@ -94,8 +94,9 @@ set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set macro_m5_strap {0.12 0.072 2.7 1.0}
 set m9_strap {1.6 1.0 10.8 2.0}
-# M8 runs parallel to M6, so an M8 strap lies over every M6 strap of its own net and joins it by a via array.
-set m8_strap {0.3 0.084 5.4 0.507}
+# M8 runs parallel to M6. Its straps lie midway between the M6 pairs and join the crossing M5 straps, because
+# a via stack over a whole M6 and M8 overlap leaves an M7 strip wider than M7.W.2 allows.
+set m8_strap {0.3 0.084 5.4 3.207}
 set v6_cut_pitch {0.34 0.08}
 set v8_cut_pitch 0.114
 # The platform gives M8 and M9 no resistance, which the drop analysis needs: take the extraction rules' values.
