@@ -442,3 +442,26 @@ M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps with the block's pins
 on M9. M7 carries only signals. Each SRAM's M4 rails are joined by M5 straps.
 Static IR drop is held to 3% per rail, with 4 mW per 256x256, 2.5 mW per
 256x128 and 1 mW per other macro.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d00591a, after the first whole sign-off run
+and the mutant runs called for their last changes. Coverage is then 99.4% of
+lines and 98.6% of branches (sign-off's coverage check), and CI runs it on
+every landing. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is listed here with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Outline
+     - Value
+   * - Core
+     - 268.92 x 179.28 um (3:2), 48,212 um2
+   * - Die
+     - 273.24 x 183.60 um, 2.16 um margin all round
+   * - Utilization
+     - 53.30% of the core on the routed layout (cells and taps 7,669 um2,
+       macros 17,863 um2)

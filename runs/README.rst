@@ -82,3 +82,22 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - not run
      - 53.2%
+   * - `08 <08_whole_signoff.rst>`_, bench fixes, sign-off
+     - final, GDS
+     - 43.9
+     - 0
+     - 13.7
+     - 0
+     - 64
+     - 53.3%
+   * - `09 <09_grid_m5_m8.rst>`_, grid joins M8 to M5, sign-off
+     - final, GDS
+     - 35.9
+     - 0
+     - 12.4
+     - 0
+     - see record
+     - 53.3%
+
+Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
+lane count. It reached no layout stage.
