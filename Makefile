@@ -162,6 +162,9 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off of the routed design, then the own checks on it
+# Run the own checks even when sign-off fails, and fail if either did
 signoff: final picture-final
-	signoff run signoff/arcus_det.toml -j 4 --out $(BUILD)/signoff/arcus_det
-	$(MAKE) -k checks
+	status=0; \
+	signoff run signoff/arcus_det.toml -j 4 --out $(BUILD)/signoff/arcus_det || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
