@@ -42,7 +42,12 @@ sign-off run repeated.
      - 64 M7.W.2
      - 64 M7.W.2
 
-Every other check passed, as in run 05. The only layout fault left is the M7
-width rule, whose cause run 06 found in the power grid. The mutant check of
-this run, and the record check, which needs a first recorded run, had not
-finished or had nothing to compare when this record was written.
+The run ended with 27 checks passed, mutants among them, and two failed:
+drc, and record, which needs a first recorded run. The only layout fault left
+is the M7 width rule, whose cause run 06 found in the power grid.
+
+::
+
+    figures: synth_cells=44960 core_area_um2=48212 cell_area_um2=7638.5 power_mw=75.259
+             setup_slack_ns=0.037466 hold_slack_ns=0.008759
+    SIGNOFF FAIL arcus_det (not signed off): 27 passed; failed: drc, record

@@ -42,7 +42,7 @@ grid change) it says so.
 ## Status
 
 The base revision is not signed off. The whole sign-off run on commit
-b3271c1 (run 08) passed every check but drc, which marked 64 M7.W.2 strips
+b3271c1 (run 08) passed 27 checks, every one but drc, which marked 64 M7.W.2 strips
 left by the power grid, and record, which needs a first recorded run. Commit
 23fd06d changes the grid, and its whole run (run 09) passed every check that
 had finished when this page was written; its drc and record results are not
