@@ -303,3 +303,22 @@ the bench rather than hidden:
    * - The requantizer's even-column hold loaded on every result
      - The odd column that reads it always follows its even column
        directly, because output groups are walked outermost
+
+Known weaknesses
+----------------
+
+These were found by reasoning or by deliberate faults in the unit benches,
+and no test covers them yet:
+
+- A ``lite_rst_n`` pulse shorter than the synchronizer's two-edge assertion
+  can let the slave accept a transfer that the reset then drops, since the
+  slave cannot see the reset earlier. The bench master waits until the slave
+  has seen the reset.
+- Removing the row buffer's ``merge_busy`` from the sequencer's drain
+  condition is not caught, because the present timing leaves enough margin.
+  It stays as an interlock.
+- The four-state reset check does not fail when ``axil_irq`` loses its reset,
+  because that register reloads in the first cycle after reset.
+- The scan shift simulation runs without delays, so scan capture and shift
+  timing rest on sign-off's shift-mode timing alone, and the SRAM chip enable
+  during shift is not checked by simulation.
