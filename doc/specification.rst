@@ -463,5 +463,5 @@ finding or a failing test, and is listed here with it.
    * - Die
      - 273.24 x 183.60 um, 2.16 um margin all round
    * - Utilization
-     - 53.30% of the core on the routed layout (cells and taps 7,669 um2,
-       macros 17,863 um2)
+     - 53.28% of the core on the routed layout of commit 23fd06d (cells and
+       taps 7,658 um2, macros 17,863 um2)

@@ -42,6 +42,47 @@ power was 0.57% on the old grid.
 
 The flow routed the new grid with no overflow after repair and no router
 violation. The whole sign-off run on the commit, with ``--record``, passed
-every check that had finished when this record was written, with setup
-slack +35.9 ps at the slow corner and hold slack +12.4 ps at the fast one in
-both modes. Its drc and ir results were not in.
+27 checks, drc among them, and wrote runs/signoff.csv. It failed ir:
+
+::
+
+    PASS  drc          3 of 3 items passed
+    FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 3.1401 % (at most 3), 22 mV at u_engine.u_row_buffer.g_bank[0].u_sram.g_256x128.u_macro (10.52, 139.344)
+    figures: cell_area_um2=7657.6 power_mw=75.256 setup_slack_ns=0.035914 hold_slack_ns=0.012363
+    SIGNOFF FAIL arcus_det (not signed off): 27 passed; failed: ir
+
+The worst point is the row buffer bank in the northwest corner. The core M5
+straps stop at the macro row, so the M6 straps over the macros, which no
+longer meet M8, take their current along their length from the logic band.
+Two follow-up trials did not converge and were stopped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Trial
+     - Result
+   * - Core M5 straps 0.312 um (from 0.12), M8 unchanged
+     - Flow drop estimate 2.49% (from 3.33%), but 3 global route overflows
+       remained, so detailed routing did not start
+   * - As above, plus the macro grids' M5 joined to M8
+     - The grid generator dropped the macro grids' own joins, and the grid
+       check found every macro cut off (PSM-0069)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 08
+     - Run 09
+   * - M7.W.2 markers
+     - 64
+     - 0
+   * - Static drop, VDD and VSS
+     - 0.57% and below
+     - 3.14% and 2.94%
+   * - Setup slack at SS, hold slack at FF
+     - 37.5 and 8.8 ps
+     - 35.9 and 12.4 ps

@@ -84,9 +84,9 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 53.2%
    * - `08 <08_whole_signoff.rst>`_, bench fixes, sign-off
      - final, GDS
-     - 43.9
+     - 37.5
      - 0
-     - 13.7
+     - 8.8
      - 0
      - 64
      - 53.3%
@@ -96,8 +96,11 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 12.4
      - 0
-     - see record
+     - 0
      - 53.3%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage.
+
+``signoff.csv`` is written by ``signoff run signoff/arcus_det.toml --record``
+(run 09) and holds the figures that later whole runs are compared with.

@@ -13,9 +13,9 @@ AXI4-Stream. It is one flat ASAP7 block with 11 SRAM macros, built for
 ## Targets and results
 
 Figures come from commit 23fd06d: the own checks on its routed layout and the
-timing of the whole sign-off run on it (run 09 in [runs/](runs/README.rst)).
-Where a figure comes from the whole run on commit b3271c1 (run 08, before the
-grid change) it says so.
+whole sign-off run on it (run 09 in [runs/](runs/README.rst), recorded in
+runs/signoff.csv). Where a figure comes from the whole run on commit b3271c1
+(run 08, before the grid change) it says so.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -24,16 +24,16 @@ grid change) it says so.
 | Clock insertion, every sink | 350 ps at SS | 235.5 ps core_clk, 205.2 ps lite_clk | own check |
 | Clock skew, every sink | 80 ps at SS | 40.5 ps core_clk, 4.4 ps lite_clk | own check |
 | SLVT share | at most 35% of cells | 8.0% (LVT 14.7%, RVT 77.3%) | own check |
-| Utilization and outline | 53%, 3:2 | 53.28%, core 268.92 x 179.28 um | own check |
+| Utilization and outline | 53%, 3:2 | 53.28%, core 268.92 x 179.28 um, die 273.24 x 183.60 um | own check |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | own check |
-| Static IR drop | 3% per rail | 0.57% on VDD (commit b3271c1, before the grid change) | sign-off ir |
+| Static IR drop | 3% per rail | VDD 3.14% (missed), VSS 2.94%; 0.57% on the grid before the change (run 08) | sign-off ir |
 | Instances | about 50,000 | 50,930 (50,919 cells, 11 macros) | own check |
 | Cells (synthesis) | at most 100,000 | 44,888 | sign-off size |
 | MAC use, workload | at least 85% | 98.85% | bench, FIGURE mac_util_pct |
 | Cycles a box, full store | at most 138 | 138 | bench, FIGURE nms_box_cycles |
 | Coverage | 90% of lines and branches | 99.4% and 98.6% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants, commit 413ac59 |
-| DRC | no class beyond a stock block's | 64 M7.W.2 markers on commit b3271c1; none on four deck clips of 23fd06d | sign-off drc, platform deck |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
+| DRC | no class beyond a stock block's | pass (64 M7.W.2 markers on run 08's grid, none since) | sign-off drc |
 | LVS | clean | pass | sign-off lvs |
 | Scan chains | 16 core and 1 lite, full scan | 17 chains shift, only the 4 synchronizer flops off them | own scan shift simulation |
 | Reset | no unknown control output | none unknown in 600 cycles | own four-state run, RTL and netlist |
@@ -41,12 +41,13 @@ grid change) it says so.
 
 ## Status
 
-The base revision is not signed off. The whole sign-off run on commit
-b3271c1 (run 08) passed 27 checks, every one but drc, which marked 64 M7.W.2 strips
-left by the power grid, and record, which needs a first recorded run. Commit
-23fd06d changes the grid, and its whole run (run 09) passed every check that
-had finished when this page was written; its drc and record results are not
-in yet. Both items stand in [signoff/pending](signoff/pending).
+The base revision is not signed off. The last whole sign-off run (run 09, on
+commit 23fd06d) passed 27 checks and failed one: the static drop on VDD is
+3.14% against the 3% limit, at the row buffer bank in the northwest corner.
+The grid change that cleared the 64 M7.W.2 markers of the run before it
+(run 08, which passed everything else) feeds the M6 straps over the macro row
+less well. The miss stands in [signoff/pending](signoff/pending) with its
+figure and cause.
 
 Closed: the specification, interface and review table; the reference model
 and its nine cases; the whole RTL at 32 lanes (frozen at commit d00591a, see
@@ -55,7 +56,7 @@ mutants in CI; the constraints for both modes; the flow from synthesis to the
 merged GDS; scan stitching; the own checks of the targets that sign-off does
 not measure, each shown failing on a bad input.
 
-Open: the two pending items above. The timing ECO to 1.125 GHz and its sign-off
+Open: the drop miss above. The timing ECO to 1.125 GHz and its sign-off
 configuration have not been started, and nor have the hand-off views (LEF,
 Liberty, SPEF). The SRAM timing views are typical only, so every figure that
 rests on them (slack through the macros, power, IR drop) is an estimate.
