@@ -45,3 +45,34 @@ and the reference program is used unchanged.
 The growth from synthesis to routing was 13%: 45,091 cells became 48,784
 after scan swap and placement repair, and 51,108 after the clock tree, hold
 repair and routing.
+
+Placement of the trial netlist
+------------------------------
+
+The scan-swapped netlist was placed on the planned floorplan with timing
+repair at the slow corner, clocks still ideal. The picture is the placed
+layout of commit 23fd06d (``doc/images/arcus_det_placed.png``), whose
+placement is the same as the trial's. Placement met the 925.9 ps period with
+35.3 ps to spare, inside the 5% asked of the trial.
+
+::
+
+    place: 8501 core and 95 lite scan flops
+    place: WNS 35.3 ps, TNS 0.0 ps at the slow corner, ideal clocks
+    place: 48784 logic cells, LVT 16.1%, RVT 75.1%, SLVT 8.9%
+
+The worst register path is the decoder's 16 by 16 score product, a carry
+chain of full adders that arrives at 825.4 ps against 900.9 ps less setup:
+
+::
+
+    u_post.u_decoder.partial_low[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   59.1
+    _069584_/CON (FAx1_ASAP7_75t_L) ... 11 full adders ...              470.0
+    _069614_/Y (MAJx2_ASAP7_75t_L)                                      708.0
+    _069631_/Y (XOR2x2_ASAP7_75t_L)                                     825.4
+    u_post.u_decoder.product[31]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)         825.4 arrival
+
+Before setup repair the worst paths were the MAC array's products behind the
+weight word's pair select (-137.6 ps) and its adder tree (-62 ps), which
+repair closed by sizing. The product chain above is the path to watch for the
+888.9 ps revision.
