@@ -1,23 +1,13 @@
 # Arcus-DET clock tree
 
 source flow/settings.tcl
+source flow/timing.tcl
 set_thread_count $thread_count
 set report_dir [file dirname $cts_db]
 file mkdir $report_dir
 
 # Read the placement at the slow and fast corners
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $place_db
+read_two_corners $place_db
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -46,14 +36,6 @@ proc center_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Give the clock's arrival at a pin, midway between early and late, at one corner
-proc arrival_at {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
 
 # Give the arrivals at the registers and SRAMs of a clock
 proc sink_arrivals {clock corner {kind all}} {
@@ -296,22 +278,7 @@ estimate_parasitics -placement
 # Report timing after repair
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_paths.rpt
-# Report the worst slack of each side and corner
-proc worst_slack {side corner} {
-  with_output_to_variable text {report_checks -path_delay $side -scene $corner -format slack_only}
-  set worst ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} [string trim $line] -> slack]} {
-      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
-    }
-  }
-  return $worst
-}
-with_output_to_variable tns_text {report_tns -max -digits 1}
-foreach corner {slow fast} {
-  puts [format "cts: %s corner, setup %.1f ps, hold %.1f ps" $corner [worst_slack max $corner] [worst_slack min $corner]]
-}
-puts "cts: [string trim $tns_text] ps"
+report_slack cts
 
 # Save the tree
 write_db $cts_db

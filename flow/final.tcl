@@ -1,23 +1,13 @@
 # Arcus-DET final layout
 
 source flow/settings.tcl
+source flow/timing.tcl
 set_thread_count $thread_count
 set report_dir [file dirname $final_db]
 file mkdir $report_dir
 
 # Read the routed layout at the slow and fast corners
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $route_db
+read_two_corners $route_db
 
 # Write the layout and netlist before extraction, which drops the router's patches
 write_db $final_db
@@ -83,41 +73,16 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/arcus_det.spef
 read_spef $report_dir/arcus_det.spef
 
-# Report the worst slack of each side and corner
-proc worst_slack {side corner} {
-  with_output_to_variable text {report_checks -path_delay $side -scene $corner -format slack_only}
-  set worst ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} [string trim $line] -> slack]} {
-      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
-    }
-  }
-  return $worst
-}
-proc report_slack {mode} {
-  foreach corner {slow fast} {
-    puts [format "final: %s, %s corner, setup %.1f ps, hold %.1f ps" $mode $corner [worst_slack max $corner] [worst_slack min $corner]]
-  }
-  with_output_to_variable text {report_tns -max -digits 1}
-  puts "final: $mode, [string trim $text] ps"
-}
-report_slack func
+report_slack final func
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.rpt
 
 # Report hold with the test controls free, which covers the shift paths
 unset_case_analysis [get_ports $test_controls]
-report_slack "test controls free"
+report_slack final "test controls free"
 
 # Report insertion and skew of each clock over every sink, SRAMs included
-proc arrival_at {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
 foreach clock {core_clk lite_clk} {
   foreach corner {slow fast} {
     set times {}

@@ -1,23 +1,13 @@
 # Arcus-DET routing
 
 source flow/settings.tcl
+source flow/timing.tcl
 set_thread_count $thread_count
 set report_dir [file dirname $route_db]
 file mkdir $report_dir
 
 # Read the clock tree stage at the slow and fast corners
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $cts_db
+read_two_corners $cts_db
 set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports $test_controls]
@@ -28,24 +18,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 run_hook route_layers
 
-# Report the worst slack of each side and corner
-proc worst_slack {side corner} {
-  with_output_to_variable text {report_checks -path_delay $side -scene $corner -format slack_only}
-  set worst ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} [string trim $line] -> slack]} {
-      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
-    }
-  }
-  return $worst
-}
-proc report_slack {stage} {
-  foreach corner {slow fast} {
-    puts [format "route: %s, %s corner, setup %.1f ps, hold %.1f ps" $stage $corner [worst_slack max $corner] [worst_slack min $corner]]
-  }
-  with_output_to_variable text {report_tns -max -digits 1}
-  puts "route: $stage, [string trim $text] ps"
-}
 
 # Leave room on each layer for what the router needs beyond the global plan
 foreach {layer share} $layer_adjustments {
@@ -72,7 +44,7 @@ puts "route: global route overflow $overflow"
 
 # Repair what the global routes took from setup and hold
 estimate_parasitics -global_routing
-report_slack "global route"
+report_slack route "global route"
 if {[worst_slack max slow] < 0 || [worst_slack min fast] < 0 || [worst_slack min slow] < 0} {
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
@@ -82,7 +54,7 @@ if {[worst_slack max slow] < 0 || [worst_slack min fast] < 0 || [worst_slack min
   puts $text
   set overflow [routed_overflow $text]
   estimate_parasitics -global_routing
-  report_slack "repair"
+  report_slack route "repair"
   puts "route: global route overflow $overflow after repair"
 }
 if {$overflow > 0} {
