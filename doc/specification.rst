@@ -448,7 +448,7 @@ RTL freeze
 
 The RTL is frozen at commit d00591a, after the first whole sign-off run
 and the mutant runs called for their last changes. Coverage is then 99.4% of
-lines and 98.6% of branches (sign-off's coverage check), and CI runs it on
+lines and 98.6% of branches (sign-off's coverage check in run 09), and CI runs it on
 every landing. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed here with it.
 
@@ -463,5 +463,5 @@ finding or a failing test, and is listed here with it.
    * - Die
      - 273.24 x 183.60 um, 2.16 um margin all round
    * - Utilization
-     - 53.28% of the core on the routed layout of commit 23fd06d (cells and
+     - 53.28% of the core on the routed layout of commit 23fd06d (own check, run 09) (cells and
        taps 7,658 um2, macros 17,863 um2)
