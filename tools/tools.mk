@@ -17,6 +17,8 @@ LAYOUT_RUN = LAYOUT_HOOKS=tools/hooks $(LAYOUT_TOOL) -exit
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
+EQUIV_INPUTS := tools/eqcheck.yaml.in
+
 define EQUIV_RUN
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 $(SYNTH_TOOL) ref --top arcus_det $(addprefix --lib ,$(EQUIV_LIBS)) \
