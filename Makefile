@@ -27,11 +27,11 @@ FINAL_DEF := $(FLOW)/final/arcus_det.def
 FINAL_GDS := $(FLOW)/final/arcus_det.gds
 PICTURE := $(FLOW)/picture/arcus_det.png
 FINAL_PICTURE := $(FLOW)/picture/arcus_det_final.png
-EQUIV_DIR := $(FLOW)/eqcheck
+EQUIV_DIR := $(FLOW)/equivalence
 EQUIV_NETLIST := $(FLOW)/place/arcus_det.v
 EQUIV_STAGES := $(FLOW)/synth/stages
 
-.PHONY: synth floorplan place cts route final picture picture-final eqcheck early check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan place cts route final picture picture-final equivalence early check-floorplan ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -62,7 +62,7 @@ $(eval $(call content_stamp,route,$(CTS_DB) $(SDC_FILES) $(SETTINGS) flow/route.
 $(eval $(call content_stamp,final,$(ROUTE_DB) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/timing.tcl flow/merge_gds.py $(LAYOUT_HOOK_FILES)))
 $(eval $(call content_stamp,picture,$(PLACE_DEF) $(SETTINGS) flow/picture.tcl))
 $(eval $(call content_stamp,picture_final,$(FINAL_DEF) $(SETTINGS) flow/picture.tcl))
-$(eval $(call content_stamp,eqcheck,$(EQUIV_NETLIST) $(NETLIST) $(RTL) tools/eqcheck.yaml.in scripts/drop_ports.py))
+$(eval $(call content_stamp,equivalence,$(EQUIV_NETLIST) $(NETLIST) $(RTL) $(EQUIV_INPUTS) scripts/drop_ports.py))
 
 # Synthesis at the slow corner
 $(NETLIST): $(STAMPS)/synth.sha256
@@ -133,11 +133,11 @@ $(FINAL_PICTURE): $(STAMPS)/picture_final.sha256
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1 || (tail $(@D)/picture_final.log; exit 1)
 
 # Equivalence of the placed netlist with the RTL
-$(EQUIV_DIR)/pass: $(STAMPS)/eqcheck.sha256
+$(EQUIV_DIR)/pass: $(STAMPS)/equivalence.sha256
 	$(EQUIV_RUN)
 	touch $@
 
-eqcheck: $(EQUIV_DIR)/pass
+equivalence: $(EQUIV_DIR)/pass
 
 # Sign-off's early checks on the placed layout
 early: $(PLACE_DEF)
@@ -148,7 +148,7 @@ check-floorplan: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
 	bash tests/floorplan/run.sh
 
-ci-flow: place check-floorplan eqcheck early picture
+ci-flow: place check-floorplan equivalence early picture
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -75,7 +75,7 @@ input.
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching |
 | `make final` | Clock tree, routing, fill, final DEF, netlist and merged GDS |
 | `make picture-final` | Picture of the routed layout |
-| `make eqcheck` | Equivalence of the placed netlist with the RTL |
+| `make equivalence` | Equivalence of the placed netlist with the RTL |
 | `make early` | Sign-off's early checks on the placed layout |
 | `make checks` | Own checks on the routed layout, scan shift and reset simulations |
 | `make signoff` | The whole flow, the whole sign-off run and the own checks |
