@@ -397,9 +397,16 @@ Floorplan
 ---------
 
 Utilization is the routed design's cell area (taps included, fill and decap
-excluded) plus macro area over core area, and must come to 53%. The core is
-sized from the scan-swapped netlist plus about 10% of tree, hold and repair
-growth, as (cell area + 17,863 um2 of macros) / 0.53 in a 3:2 rectangle.
+excluded) plus macro area over core area, and must come to 53%. The core was
+sized once, at RTL freeze, from the scan-swapped netlist plus about 10% of
+tree, hold and repair growth, as (7,150 um2 of scan cells x 1.10 + 17,863 um2
+of macros) / 0.53 = 48,545 um2 in a 3:2 rectangle. Its height was rounded to
+83 row groups of 8 rows (179.28 um) and its width to the site grid
+(268.92 um), which gives 48,212 um2. These numbers now stand in the flow
+settings and the outline no longer follows the netlist, because the ECO's
+frozen comparison and the LEF for integration depend on it. The floorplan
+stops with an error when a netlist would fill less than 50% or more than 56%
+of this core by the same estimate.
 
 .. list-table::
    :header-rows: 1

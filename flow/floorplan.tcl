@@ -38,10 +38,25 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area * $growth_allowance + $macro_area) / $target_utilization}]
-puts [format "floorplan: scan cell area %.1f um2, macros %.1f um2 (%d), core %.1f um2" $cell_area $macro_area [llength $macros] $core_area]
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin}]
+set die_uy [expr {$core_uy + $core_margin}]
+set core_area [expr {$core_width * $core_height}]
 
-# Make a 3:2 core whose height is a whole number of row groups, near the area needed
+# Stop on a netlist that the frozen outline no longer fits, instead of moving the outline
+set utilization [expr {($cell_area * $growth_allowance + $macro_area) / $core_area}]
+puts [format "floorplan: scan cell area %.1f um2, macros %.1f um2 (%d), expected utilization %.2f%% of the %.1f um2 core" \
+  $cell_area $macro_area [llength $macros] [expr {100.0 * $utilization}] $core_area]
+lassign $utilization_band low high
+if {$utilization < $low || $utilization > $high} {
+  error [format "floorplan: the netlist would fill %.2f%% of the frozen core, outside the band of %.0f%% to %.0f%%; the outline stays, so change the netlist or derive a new outline" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $low}] [expr {100.0 * $high}]]
+}
+
+# Check the outline against the site grid
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} {
     break
@@ -50,14 +65,11 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set group_height [expr {$row_height * $row_step}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $group_height) * $group_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $core_margin}]
-set die_uy [expr {$core_uy + $core_margin}]
+foreach {value step what} [list $core_height $group_height "core height" $core_width $site_width "core width"] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "floorplan: the $what of $value um is not a whole number of steps of $step um"
+  }
+}
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]

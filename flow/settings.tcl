@@ -59,10 +59,16 @@ set route_db $flow_dir/route/arcus_det.odb
 set final_db $flow_dir/final/arcus_det.odb
 
 # Floorplan
-set target_utilization 0.53
-set growth_allowance 1.10
-set core_aspect 1.5
+# The outline is frozen with the RTL. The specification's floorplan section derives it.
+set core_width 268.92
+set core_height 179.28
 set core_margin 2.16
+# The netlist's cell area with scan twins, grown for the clock tree and repair, plus the macros, must fill this share of the core.
+set growth_allowance 1.10
+set utilization_band {0.50 0.56}
+if {[info exists ::env(UTILIZATION_BAND)]} {
+  set utilization_band $::env(UTILIZATION_BAND)
+}
 set site_name asap7sc7p5t
 set macro_halo 2.16
 # Macros that stand back to back keep their obstructions apart by the wide-metal spacing of M1 to M4 (0.072 um).

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Floorplan check on bad inputs: a weight macro turned to R180 must fail it
+# Floorplan checks on bad inputs
 
 cd "$(dirname "$0")/../.."
 work=$(mktemp -d)
@@ -31,6 +31,25 @@ placed=build/flow/place/arcus_det.def
 if [ -f $placed ]; then
   sed -E '/g_bank\\\[1\\\]\.u_sram\.g_256x256\.u_macro fakeram7_256x256/ s/\) N ;$/) S ;/' $placed > "$work/turned.def"
   expect_failure "placed layout, weight bank 1 turned" "$work/turned.def" "is R180, R0 or MY"
+fi
+
+# The frozen outline with a utilization band that the netlist misses must stop the floorplan
+netlist=build/flow/synth/arcus_det.v
+if [ -f $netlist ]; then
+  echo "floorplan: running with a band of 30% to 40%"
+  mkdir -p "$work/flow/synth"
+  ln -s "$PWD/$netlist" "$work/flow/synth/arcus_det.v"
+  FLOW_DIR="$work/flow" UTILIZATION_BAND="0.30 0.40" openroad -exit -no_init flow/floorplan.tcl > "$work/log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q "outside the band of 30% to 40%" "$work/log" && [ ! -f "$work/flow/floorplan/arcus_det.odb" ]; then
+    echo "utilization band: rejected as expected"
+    grep "floorplan:" "$work/log" | tail -2
+    passed=$((passed + 1))
+  else
+    echo "utilization band: not rejected (exit $status)"
+    tail -5 "$work/log"
+    failed=$((failed + 1))
+  fi
 fi
 
 rm -rf "$work"
