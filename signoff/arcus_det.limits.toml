@@ -72,3 +72,8 @@ min = 85.0
 [[goal]]
 figure = "bench_nms_box_cycles"
 max = 138.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 49660.0
+max = 50170.0
