@@ -25,13 +25,14 @@ ROUTE_DB := $(FLOW)/route/arcus_det.odb
 ROUTE_DEF := $(FLOW)/route/arcus_det.def
 FINAL_DEF := $(FLOW)/final/arcus_det.def
 FINAL_GDS := $(FLOW)/final/arcus_det.gds
+DROP_MAP := $(FLOW)/drop/VDD.png
 PICTURE := $(FLOW)/picture/arcus_det.png
 FINAL_PICTURE := $(FLOW)/picture/arcus_det_final.png
 EQUIV_DIR := $(FLOW)/equivalence
 EQUIV_NETLIST := $(FLOW)/place/arcus_det.v
 EQUIV_STAGES := $(FLOW)/synth/stages
 
-.PHONY: synth floorplan place cts route final picture picture-final equivalence early check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan place cts route final drop picture picture-final equivalence early check-floorplan ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -40,6 +41,7 @@ place: $(PLACE_DEF)
 cts: $(CTS_DEF)
 route: $(ROUTE_DEF)
 final: $(FINAL_GDS)
+drop: $(DROP_MAP)
 picture: $(PICTURE)
 picture-final: $(FINAL_PICTURE)
 
@@ -54,12 +56,13 @@ FORCE:
 
 $(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(SETTINGS) flow/floorplan.tcl))
-$(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl))
+$(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl flow/grid.tcl))
 $(eval $(call content_stamp,scan,$(PDN_DB) $(SETTINGS) flow/scan_swap.tcl))
 $(eval $(call content_stamp,place,$(SCAN_DB) $(SDC_FILES) $(SETTINGS) flow/place.tcl))
 $(eval $(call content_stamp,cts,$(PLACE_DB) $(SDC_FILES) $(SETTINGS) flow/cts.tcl flow/timing.tcl $(LAYOUT_HOOK_FILES)))
 $(eval $(call content_stamp,route,$(CTS_DB) $(SDC_FILES) $(SETTINGS) flow/route.tcl flow/timing.tcl $(LAYOUT_HOOK_FILES)))
 $(eval $(call content_stamp,final,$(ROUTE_DB) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/timing.tcl flow/merge_gds.py $(LAYOUT_HOOK_FILES)))
+$(eval $(call content_stamp,drop,$(FINAL_DEF) $(SETTINGS) flow/drop.tcl flow/grid.tcl))
 $(eval $(call content_stamp,picture,$(PLACE_DEF) $(SETTINGS) flow/picture.tcl))
 $(eval $(call content_stamp,picture_final,$(FINAL_DEF) $(SETTINGS) flow/picture.tcl))
 $(eval $(call content_stamp,equivalence,$(EQUIV_NETLIST) $(NETLIST) $(RTL) $(EQUIV_INPUTS) scripts/drop_ports.py))
@@ -121,6 +124,13 @@ $(FINAL_GDS): $(STAMPS)/final.sha256
 	@grep "^merge_gds:" $(@D)/merge_gds.log
 
 $(FINAL_DEF): $(FINAL_GDS) ;
+
+# Drop estimate of the final layout and the map of VDD
+$(DROP_MAP): $(STAMPS)/drop.sha256
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) flow/drop.tcl > $(@D)/drop.log 2>&1 || (tail -20 $(@D)/drop.log; exit 1)
+	@grep "^drop:" $(@D)/drop.log
+	python3 scripts/drop_map.py $(@D)/VDD.voltage.csv $@ --supply 0.7 --nominal 0.7 --width 273.24 --height 183.6
 
 # Picture of the placed layout
 $(PICTURE): $(STAMPS)/picture.sha256

@@ -446,9 +446,13 @@ Power grid
 ----------
 
 M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps with the block's pins
-on M9. M7 carries only signals. Each SRAM's M4 rails are joined by M5 straps.
-Static IR drop is held to 3% per rail, with 4 mW per 256x256, 2.5 mW per
-256x128 and 1 mW per other macro.
+on M9. Each SRAM's M4 rails are joined by M5 straps. M7 carries the signals,
+and over each SRAM narrow upright M7 straps (0.16 um, a pair every 10.8 um)
+join the M6 straps to the M8 straps above them. No core M5 strap crosses the
+macro row, so without them the SRAMs, which draw three quarters of the
+block's power, would be fed along the M6 straps from the logic band. Static
+IR drop is held to 3% per rail, with 4 mW per 256x256, 2.5 mW per 256x128 and
+1 mW per other macro.
 
 RTL freeze
 ----------

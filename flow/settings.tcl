@@ -104,11 +104,21 @@ set m9_strap {1.6 1.0 10.8 2.0}
 # a via stack over a whole M6 and M8 overlap leaves an M7 strip wider than M7.W.2 allows.
 set m8_strap {0.3 0.084 5.4 3.207}
 set v6_cut_pitch {0.34 0.08}
+# M7 straps over the SRAMs take a width from M7's width table, far under the 0.64 um that M7.W.2 allows across M7,
+# and their cuts to M6 and M8 stand 46 nm apart, over the 45 nm that V6 and V7 spacing ask for.
+set macro_m7_strap {0.16 0.072 10.8 1.35}
+set v6_strap_cut_pitch {0.078 0.078}
+set v7_strap_cut_pitch {0.078 0.078}
 set v8_cut_pitch 0.114
 # The platform gives M8 and M9 no resistance, which the drop analysis needs: take the extraction rules' values.
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set supply_voltage 0.63
+set typical_voltage 0.70
+# The flow's own drop estimate adds the specification's array power to each SRAM's Liberty power, in mW,
+# and scales the default activity of the logic to the workload's power.
+set macro_array_mw {fakeram7_256x256 4.0 fakeram_256x128 2.5 fakeram7_256x32 1.0 fakeram7_128x64 1.0}
+set workload_activity 0.1
 
 # Routing
 # Signals stay off M1, which holds the cell pins and the rails.
@@ -146,8 +156,9 @@ set tree_setup_margin 15
 set test_controls {scan_en test_mode}
 
 # Routing
-# M6 is the one horizontal layer over the SRAMs, where half their pins leave, so it keeps nearly all its tracks.
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.05 M7 0.1}
+# M6 is the one horizontal layer over the SRAMs, where half their pins leave, so it keeps all its tracks. Beside the
+# supply straps in the logic band a reserve of 5% left edges over the adjusted capacity with tracks still free.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.0 M7 0.1}
 set route_setup_margin 5
 # After detailed routing, hold is repaired again on extracted wires wherever it has less than this in hand.
 set routed_hold_margin 10
