@@ -70,7 +70,9 @@
       "+test=core_reset",
       "+test=lite_reset",
       "+test=handshake",
-      "+test=registers"
+      "+test=registers",
+      "+test=interlock",
+      "+test=lite_pulse"
     ]
   },
   "spec": "doc/specification.rst",

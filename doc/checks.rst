@@ -151,14 +151,20 @@ Four-state reset
 ----------------
 
 The testbench ``tb/reset_x/reset_x_tb.sv`` starts the design with every
-register unknown, holds both resets low for 8 core cycles with the clocks at
-their functional rates, and releases them together. For 600 core cycles after
-the release it checks on each cycle that none of ``pix_tready``,
-``det_tvalid``, ``det_tlast``, ``axil_awready``, ``axil_wready``,
+register unknown and first holds ``lite_rst_n`` low alone for 24 core cycles,
+with the clocks at their functional rates. The core stays unknown, so an
+AXI4-Lite output that only follows the core, as ``axil_irq`` would without
+its own reset, is unknown too. From the third ``lite_clk`` edge of this reset
+it checks on each core cycle that none of ``axil_awready``, ``axil_wready``,
 ``axil_bvalid``, ``axil_arready``, ``axil_rvalid`` and ``axil_irq`` is
-unknown. Forty cycles in, it reads ``ID`` and writes and reads back ``CTRL``,
-so that the handshake outputs move. ``check-reset-x-rtl`` runs the RTL and
-``check-reset-x-netlist`` the netlist, with the models of the scan check.
+unknown. It then holds both resets low for 8 core cycles and releases them
+together. For 600 core cycles after the release it checks on each cycle that
+none of ``pix_tready``, ``det_tvalid``, ``det_tlast``, ``axil_awready``,
+``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid`` and
+``axil_irq`` is unknown. Forty cycles in, it reads ``ID`` and writes and reads
+back ``CTRL``, so that the handshake outputs move. ``check-reset-x-rtl`` runs
+the RTL and ``check-reset-x-netlist`` the netlist, with the models of the scan
+check.
 
 Data outputs, a reset during traffic and resets released apart are not
 covered.
@@ -192,4 +198,5 @@ check to fail on its edit with the given line.
    * - ``check-scan-shift``
      - One flop's scan enable tied low, and the scan input of one flop tied low
    * - ``check-reset-x``
-     - The AXI4-Lite slave's busy flag left out of its reset
+     - The AXI4-Lite slave's busy flag left out of its reset, and its
+       ``axil_irq`` register left out of its reset

@@ -71,7 +71,8 @@ the interface, and rows R2-1 to R2-4 come from the second set of cases.
        Core reset completes an accepted transfer with SLVERR. The detection
        receiver shares ``rst_n``, and a cut frame has no trailer
      - Bench runs ``core_reset`` and ``lite_reset``, each in mid-traffic and
-       with an access in the first cycle after the reset ends
+       with an access in the first cycle after the reset ends, and
+       ``lite_pulse`` with short ``lite_rst_n`` pulses in mid-traffic
    * - DR-9
      - Flip-flops with an asynchronous clear cannot join a chain, since
        ASAP7's scan flip-flops have no reset pin
@@ -161,7 +162,9 @@ the interface, and rows R2-1 to R2-4 come from the second set of cases.
      - Every clock gate's enable includes its domain's reset, and the internal
        reset lasts at least two cycles
      - Bench runs ``core_reset`` and ``lite_reset`` (a unit idle at the reset
-       must come back clean), gate-level simulation from random start states
+       must come back clean), ``lite_pulse`` (the slave stays cleared for two
+       cycles after a pulse shorter than one cycle), gate-level simulation
+       from random start states
    * - R2-4
      - A write with only its address accepted has no defined outcome in a core
        reset

@@ -161,9 +161,13 @@ every flip-flop is cleared.
        that is done. The engine finishes its frame with the configuration it
        has. Core registers keep their values
    * - First access after a reset
-     - The ready outputs rise within 8 ``lite_clk`` cycles after both resets
-       have ended. An access offered in the first cycle after a reset ends
-       waits for them and then completes normally
+     - A reset has ended at the later of the release of its pin and the third
+       rising edge of its clock after the pin fell, so a pulse shorter than
+       that still lasts until that edge. A transfer that the slave takes
+       before a lite reset has ended is dropped as a transfer in flight. The
+       ready outputs rise within 8 ``lite_clk`` cycles after both resets have
+       ended. An access offered in the first cycle after a reset ends waits
+       for them and then completes normally
 
 Pixel input
 -----------

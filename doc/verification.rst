@@ -114,7 +114,9 @@ The port checks run in every run from the first reset on.
    * - Readies in a reset
      - From the fourth ``lite_clk`` edge after either reset falls, the slave's
        readies are low until that reset is released, and its responses are low
-       in a lite reset
+       in a lite reset. On the fourth and fifth edges after ``lite_rst_n``
+       falls, readies and responses are low even if the pulse has already
+       ended
    * - Known levels
      - In four-state runs no valid, ready or ``axil_irq`` is unknown after the
        reset, and no data is unknown while its valid is high
@@ -172,6 +174,13 @@ Runs
        whose requantizer writes every one or two cycles
      - Layer program, row buffer rings
      - Scoreboard, ``PERF_MAC`` and ``PERF_FRAME``
+   * - ``interlock``
+     - interlock
+     - Eight layers whose rows after layer 0 are one word, so that every group
+       drain waits for the read-modify-write of the word that the next layer
+       reads first
+     - Drain interlock on ``merge_busy``
+     - Scoreboard and the frame's length, see below
    * - ``frame_errors``
      - frame_errors
      - Beats before the start of frame, a short line, a long line and
@@ -188,6 +197,12 @@ Runs
      - reset_traffic
      - ``lite_rst_n`` alone with a weight read in flight, then with a write
        in flight while the frames run
+     - DR-8, R2-3
+     - See below
+   * - ``lite_pulse``
+     - reset_traffic
+     - ``lite_rst_n`` pulsed low for a third of a ``clk`` cycle after every
+       25 accesses, while the frames and register traffic run
      - DR-8, R2-3
      - See below
    * - ``handshake``
@@ -207,7 +222,7 @@ Runs
      - Read back after each step, and after stopping
 
 The ``workload`` run is the one whose activity gives the power figures.
-Two of the twelve run slots are left free.
+All twelve run slots are used, so a new run must share one of them.
 
 Core reset
 ~~~~~~~~~~
@@ -248,6 +263,71 @@ frames must still match the case exactly, ``CTRL`` and the configuration must
 keep their values, and a write in the first cycle after the release must
 complete normally.
 
+Interlock
+~~~~~~~~~
+
+The sequencer ends each output group of a layer row with a drain. The drain
+waits for the datapath to empty and then for the row buffer's
+read-modify-write of the group's last half word, which ``merge_busy`` shows.
+In the interlock case every row after layer 0 is one word, so the next
+layer's first read is the word that this read-modify-write fills. All 512 of
+its group drains end with one.
+
+The ports do not show ``merge_busy``, so the run pins the frame's length
+instead. The bench's count for the frame must be 30,581 cycles, as the frozen
+RTL takes it. Without the wait the frame takes 28,026 cycles, since 511 of the
+drains end 5 cycles sooner, and the run fails. A change to the engine's timing
+has to set the new count, once the change is shown to account for the
+difference. The detections must match the case, as in every run. The generator
+checks that a stale newest row in any layer changes them, and so does a stale
+newest row in a single row, for at least a third of each layer's rows.
+
+Short lite reset
+~~~~~~~~~~~~~~~~
+
+The run loads the reset_traffic case and starts its frames with register
+traffic beside them that never stops. The traffic reads ``CTRL``,
+``SCORE_MIN`` and ``FRAME_SIZE``, writes ``CTRL`` with its own value and 0 to
+``STATUS``, and writes ``SCORE_MIN``, which must answer SLVERR while ``BUSY``
+is high. None of these changes a register, so a dropped one leaves nothing
+behind. After every 25 accesses ``lite_rst_n`` falls a quarter ``clk`` cycle
+plus 0 to 19 half cycles after the next acceptance, in turn, and rises a third
+of a cycle later. The pulses sweep the life of a transfer and the gap before
+the next one, and each ends before the slave can see it.
+
+The master takes a transfer as dropped when ``lite_rst_n`` falls while it is
+open, or when the slave takes it by the third ``lite_clk`` edge after a fall,
+and then waits for no response. The port checks fail on any later response
+to it. For each pulse the run then checks the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Expected
+   * - Slave outputs
+     - Readies and responses low on the fourth and fifth ``lite_clk`` edges
+       after the fall, so the reset acted and was stretched
+   * - First access
+     - A read of ``CTRL``, offered once the slave has seen the reset (the third
+       edge after the fall) and the accesses before it have ended, is accepted
+       within 8 ``lite_clk`` cycles of its offer and returns ``RUN`` and
+       ``IRQ_EN``
+   * - ``axil_irq``
+     - Low before the first trailer. After it, high again by the end of that
+       read, since ``FRAME_DONE`` and ``IRQ_EN`` keep their values
+   * - Other accesses
+     - Every access that was not dropped answers as it does without a reset
+
+Both frames must match the case, and the run ends with the checks after the
+last frame. It prints the outcome of each pulse for the access it met and the
+one offered after it (F dropped in flight, W taken after the fall and dropped,
+O withdrawn before it was taken, C completed). It fails unless some pulse
+dropped a transfer in flight, some dropped one taken after the fall and some
+came after the first trailer. Of its 141 pulses, 85 drop a transfer in flight,
+56 drop one taken after the fall and 70 come after the first trailer.
+
 Open points
 -----------
 
@@ -259,6 +339,13 @@ The bench takes these readings where Arcus-DET interface leaves room.
   SLVERR.
 - A response in the first three ``lite_clk`` edges after ``lite_rst_n`` falls
   is not counted as an answer to the dropped transfer.
+- A ``lite_rst_n`` pulse that ends before the slave has seen it still clears
+  the slave from the third ``lite_clk`` edge after the fall. A transfer that
+  the slave takes by that edge is dropped, even one offered after the pulse
+  ended. Arcus-DET interface, section Clocks and resets, row First access
+  after a reset, counts such a reset as ended at that edge, and the bench
+  counts the first access after the pulse from there. 56 pulses of the
+  ``lite_pulse`` run drop a transfer taken after the fall.
 - A write to a read-only register may answer either way. The bench checks
   only that the value is unchanged.
 - Register bits outside the fields are written as 0, and reads of them are
@@ -281,8 +368,12 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic. In
 the run on commit 413ac59 the bench caught 26 of 30 and 19 of 20, against
 bars of 26 and 14. The deep and pointwise cases were added to catch a mutant
 of layer 5's row bookkeeping and one of the requantizer's write queue, which
-the first run left alive. These survive, and each is listed as a weakness of
-the bench rather than hidden:
+the first run left alive. With the ``interlock`` and ``lite_pulse`` runs the
+same draw catches 27 of 30 and 19 of 20. The interlock run's pinned frame
+length catches the ingress's look-ahead of a free line inverted when a line
+closes, which changes ``pix_tready`` for one cycle at a line end and had
+survived. These survive, and each is listed as a weakness of the bench rather
+than hidden:
 
 .. list-table::
    :header-rows: 1
@@ -296,10 +387,6 @@ the bench rather than hidden:
        and no valid flag, so only power changes
    * - ``weight_req`` set instead of cleared by the core reset
      - The weight fetch is in reset in the same cycles and ignores it
-   * - The ingress's look-ahead of a free line inverted when a line closes
-     - ``pix_tready`` changes for one cycle at a line end. The two-entry
-       beat queue holds what it takes, so no pixel is lost or misplaced,
-       and the bench does not hold ``pix_tready`` to an exact cycle
    * - The requantizer's even-column hold loaded on every result
      - The odd column that reads it always follows its even column
        directly, because output groups are walked outermost
@@ -307,18 +394,17 @@ the bench rather than hidden:
 Known weaknesses
 ----------------
 
-These were found by reasoning or by deliberate faults in the unit benches,
-and no test covers them yet:
+These were found by reasoning or by deliberate faults in the unit benches.
+The bench does not show them, for the reason given with each:
 
-- A ``lite_rst_n`` pulse shorter than the synchronizer's two-edge assertion
-  can let the slave accept a transfer that the reset then drops, since the
-  slave cannot see the reset earlier. The bench master waits until the slave
-  has seen the reset.
-- Removing the row buffer's ``merge_busy`` from the sequencer's drain
-  condition is not caught, because the present timing leaves enough margin.
-  It stays as an interlock.
-- The four-state reset check does not fail when ``axil_irq`` loses its reset,
-  because that register reloads in the first cycle after reset.
+- Without ``merge_busy`` in the sequencer's drain condition the detections
+  stay right, and only the length of the ``interlock`` run's frame shows it.
+  The next layer's first read of the word comes 4 cycles after the
+  read-modify-write has written it even without the wait. No stimulus at the
+  ports makes the read-modify-write slower, since only the feeder can delay
+  it and the feeder is idle during a drain. On a copy of the RTL whose
+  read-modify-write takes 4 cycles more, the interlock and deep cases fail
+  without the wait and pass with it. With 3 cycles more both still pass.
 - The scan shift simulation runs without delays, so scan capture and shift
   timing rest on sign-off's shift-mode timing alone, and the SRAM chip enable
   during shift is not checked by simulation.

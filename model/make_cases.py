@@ -632,6 +632,46 @@ def case_deep(folder):
                 f"layer {index}: a stale newest row in any one of its {layer.height} rows changes the detections")
 
 
+def case_interlock(folder):
+    rng = np.random.default_rng(1010)
+    width, height = 4, 128
+
+    # Keep every row after layer 0 at one word, so that the next layer's
+    # first read is the word that the row's last read-modify-write filled
+    shapes = [(True, True, 1, 1, 1), (False, False, 2, 1, 0), (True, False, 2, 1, 5), (False, False, 2, 1, 4),
+              (True, False, 2, 1, 9), (False, False, 2, 1, 8), (True, False, 2, 1, 13), (False, False, 2, 3, 12)]
+    image = random_image(rng, width, height)
+    print("  activations:")
+    specs = random_network(rng, image, shapes)
+    settings = decoder_settings([(2, 2), (4, 2), (2, 4)], ex_max=1024, grid_shift=1)
+
+    trial = build_program(width, height, specs, **settings)
+    settings["score_min"] = pick_score_min(model.run_frame(trial, image).scores, 24)
+    program = build_program(width, height, specs, **settings)
+    print(f"  SCORE_MIN {program.score_min:#06x}, due margin {program.due_margin}")
+    print_layers(program)
+
+    _, first = write_case(folder, program, frame_beats(image))
+    inputs = layer_inputs(image, first.layer_outputs)
+    require(detections_from(program, 0, inputs[0]) == first.words, "detections rebuilt from the layer inputs")
+    require(8 <= first.passed <= 40 and len(first.detections) >= 5,
+            f"{first.passed} boxes pass the threshold, {len(first.detections)} detections")
+    require(all(model.ring_words(layer)[0] == 1 for layer in program.layers[1:]),
+            "every layer after layer 0 reads rows of one word")
+    drains = sum(layer.height * layer.out_groups for layer in program.layers[:-1])
+    print(f"    {drains} group drains end with a read-modify-write")
+
+    # Read a stale newest row in each layer, then in each row on its own
+    for index, layer in enumerate(program.layers):
+        require(stale_rows(program, inputs, index, range(layer.height)) != first.words,
+                f"layer {index} reading a stale newest row changes the detections")
+    for index, layer in enumerate(program.layers):
+        moved = sum(stale_rows(program, inputs, index, [y]) != first.words for y in range(layer.height))
+        require(3 * moved >= layer.height,
+                f"layer {index}: a stale newest row in {moved} of its {layer.height} rows on its own changes "
+                f"the detections")
+
+
 def case_pointwise(folder):
     rng = np.random.default_rng(1009)
     width, height = 32, 32
@@ -742,6 +782,7 @@ CASES = {
     "reset_traffic": case_reset_traffic,
     "deep": case_deep,
     "pointwise": case_pointwise,
+    "interlock": case_interlock,
 }
 
 

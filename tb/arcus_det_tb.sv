@@ -45,6 +45,8 @@ module arcus_det_tb;
   localparam longint IDLE_LIMIT = 400000;
   localparam longint PERF_FRAME_TOLERANCE = 2;
   localparam longint READY_LATENCY = 8;
+  localparam longint LITE_RESET_EDGES = 3;
+  localparam longint INTERLOCK_FRAME_CYCLES = 30581;
 
   // Detection receiver modes
   localparam int DET_HIGH = 0;
@@ -60,6 +62,10 @@ module arcus_det_tb;
   logic lite_rst_n = 1'b1;
   longint cycle = 0;
   longint lite_cycle = 0;
+  longint lite_edges = 0;
+  int lite_falls = 0;
+  longint lite_fall_edge = 0;
+  realtime lite_fall_time = 0;
 
   // Ports
   logic [31:0] pix_tdata = '0;
@@ -153,7 +159,9 @@ module arcus_det_tb;
   logic [3:0] write_strobes = '0;
   logic [1:0] write_response = '0;
   bit write_dropped = 1'b0;
+  bit write_taken = 1'b0;
   longint write_accept_cycle = 0;
+  longint write_accept_edge = 0;
   realtime write_accept_time = 0;
   realtime write_response_time = 0;
   bit read_pending = 1'b0;
@@ -165,9 +173,12 @@ module arcus_det_tb;
   logic [31:0] read_data = '0;
   logic [1:0] read_response = '0;
   bit read_dropped = 1'b0;
+  bit read_taken = 1'b0;
   longint read_accept_cycle = 0;
+  longint read_accept_edge = 0;
   realtime read_accept_time = 0;
   realtime read_response_time = 0;
+  bit drops_allowed = 1'b0;
   realtime cut_fall_time = 0;
   realtime cut_release_time = 0;
   bit cut_done = 1'b0;
@@ -250,6 +261,9 @@ module arcus_det_tb;
     forever begin
       #(period_ns / 2.0);
       clk = 1'b1;
+      if (!lite_clk) begin
+        lite_edges = lite_edges + 1;
+      end
       lite_clk = ~lite_clk;
       #(period_ns / 2.0);
       clk = 1'b0;
@@ -262,6 +276,13 @@ module arcus_det_tb;
 
   always @(posedge lite_clk) begin
     lite_cycle <= lite_cycle + 1;
+  end
+
+  // Count lite_clk edges from each fall of lite_rst_n, however short the pulse
+  always @(negedge lite_rst_n) begin
+    lite_falls = lite_falls + 1;
+    lite_fall_edge = lite_edges;
+    lite_fall_time = $realtime;
   end
 
   // Reporting
@@ -631,12 +652,15 @@ module arcus_det_tb;
   initial begin : write_master
     int waited;
     bit done;
+    int falls;
     forever begin
       wait (write_pending);
+      falls = lite_falls;
       if (ready_toggle && $urandom_range(1) == 1) begin
         @(posedge lite_clk);
       end
       write_dropped = 1'b0;
+      write_taken = 1'b0;
       write_response = 2'b11;
       skew();
       if (write_split != 2) begin
@@ -660,19 +684,23 @@ module arcus_det_tb;
         axil_wvalid = 1'b1;
       end
 
-      // Wait for acceptance
+      // Wait for acceptance. The slave drops a transfer that it takes by the third edge after lite_rst_n falls,
+      // even when the pulse has already ended
       waited = 0;
       done = 1'b0;
       while (!done) begin
         @(posedge lite_clk);
-        if (!lite_rst_n) begin
-          write_dropped = 1'b1;
+        if (axil_awready === 1'b1 && axil_wready === 1'b1) begin
           done = 1'b1;
-        end else if (axil_awready === 1'b1 && axil_wready === 1'b1) begin
-          done = 1'b1;
+          write_taken = 1'b1;
+          write_dropped = !lite_rst_n || lite_falls != falls || lite_edges - lite_fall_edge <= LITE_RESET_EDGES;
           write_accept_cycle = lite_cycle;
+          write_accept_edge = lite_edges;
           write_accept_time = $realtime;
           -> lite_accepted;
+        end else if (!lite_rst_n || lite_falls != falls) begin
+          write_dropped = 1'b1;
+          done = 1'b1;
         end else begin
           waited = waited + 1;
           if (waited > LITE_TIMEOUT) begin
@@ -688,7 +716,7 @@ module arcus_det_tb;
       waited = 0;
       while (!write_dropped) begin
         @(posedge lite_clk);
-        if (!lite_rst_n) begin
+        if (!lite_rst_n || lite_falls != falls) begin
           write_dropped = 1'b1;
         end else if (axil_bvalid === 1'b1 && axil_bready === 1'b1) begin
           write_response = axil_bresp;
@@ -703,7 +731,7 @@ module arcus_det_tb;
       last_progress_cycle = cycle;
 
       // Check the response where the test asks for it
-      if (write_check && (write_dropped || write_response !== write_expected)) begin
+      if (write_check && !(write_dropped && drops_allowed) && (write_dropped || write_response !== write_expected)) begin
         fail($sformatf("write %h to %h (strobes %h): response %0d, expected %0d", write_data, write_address,
                        write_strobes, write_response, write_expected));
       end
@@ -714,12 +742,15 @@ module arcus_det_tb;
   initial begin : read_master
     int waited;
     bit done;
+    int falls;
     forever begin
       wait (read_pending);
+      falls = lite_falls;
       if (ready_toggle && $urandom_range(1) == 1) begin
         @(posedge lite_clk);
       end
       read_dropped = 1'b0;
+      read_taken = 1'b0;
       read_response = 2'b11;
       read_data = '0;
       skew();
@@ -731,14 +762,17 @@ module arcus_det_tb;
       done = 1'b0;
       while (!done) begin
         @(posedge lite_clk);
-        if (!lite_rst_n) begin
-          read_dropped = 1'b1;
+        if (axil_arready === 1'b1) begin
           done = 1'b1;
-        end else if (axil_arready === 1'b1) begin
-          done = 1'b1;
+          read_taken = 1'b1;
+          read_dropped = !lite_rst_n || lite_falls != falls || lite_edges - lite_fall_edge <= LITE_RESET_EDGES;
           read_accept_cycle = lite_cycle;
+          read_accept_edge = lite_edges;
           read_accept_time = $realtime;
           -> lite_accepted;
+        end else if (!lite_rst_n || lite_falls != falls) begin
+          read_dropped = 1'b1;
+          done = 1'b1;
         end else begin
           waited = waited + 1;
           if (waited > LITE_TIMEOUT) begin
@@ -753,7 +787,7 @@ module arcus_det_tb;
       waited = 0;
       while (!read_dropped) begin
         @(posedge lite_clk);
-        if (!lite_rst_n) begin
+        if (!lite_rst_n || lite_falls != falls) begin
           read_dropped = 1'b1;
         end else if (axil_rvalid === 1'b1 && axil_rready === 1'b1) begin
           read_data = axil_rdata;
@@ -769,8 +803,9 @@ module arcus_det_tb;
       last_progress_cycle = cycle;
 
       // Check the response and data where the test asks for it
-      if (read_check && (read_dropped || read_response !== read_expected_response ||
-                         (read_data & read_mask) !== (read_expected & read_mask))) begin
+      if (read_check && !(read_dropped && drops_allowed) &&
+          (read_dropped || read_response !== read_expected_response ||
+           (read_data & read_mask) !== (read_expected & read_mask))) begin
         fail($sformatf("read of %h: response %0d data %h, expected %0d and %h (mask %h)", read_address,
                        read_response, read_data, read_expected_response, read_expected, read_mask));
       end
@@ -1183,6 +1218,19 @@ module arcus_det_tb;
     run_case("pointwise");
   endtask
 
+  // The ports do not show the row buffer's merge_busy, so the frame's length stands in for it. Each of the
+  // case's 512 group drains waits for its last read-modify-write, and without that wait the frame is 2,555
+  // cycles shorter
+  task automatic test_interlock();
+    longint measured;
+    run_case("interlock");
+    measured = first_trailer_cycle - first_pixel_cycle + 1;
+    note($sformatf("interlock frame took %0d cycles, pinned at %0d", measured, INTERLOCK_FRAME_CYCLES));
+    if (measured != INTERLOCK_FRAME_CYCLES) begin
+      fail($sformatf("interlock frame took %0d cycles, expected %0d", measured, INTERLOCK_FRAME_CYCLES));
+    end
+  endtask
+
   // Core reset with traffic on every port
   task automatic start_stalled_traffic_body(bit registers_only);
     det_mode = DET_LOW;
@@ -1516,6 +1564,158 @@ module arcus_det_tb;
     close_case();
   endtask
 
+  // Short lite reset pulses in mid-traffic
+
+  // Accesses that leave every register as it was while BUSY is high, so that a dropped one changes nothing
+  task automatic pulse_access(int kind);
+    case (kind % 6)
+      0: read_expect(CTRL_ADDR, RUN | IRQ_EN);
+      1: write_register(CTRL_ADDR, RUN | IRQ_EN);
+      2: write_expect(SCORE_MIN_ADDR, 32'h1, 4'hF, SLVERR);
+      3: read_expect(SCORE_MIN_ADDR, program_value(SCORE_MIN_ADDR, 32'h8000));
+      4: write_register(STATUS_ADDR, 32'h0);
+      default: read_expect(FRAME_SIZE_ADDR, program_value(FRAME_SIZE_ADDR, 32'h00C0_0140));
+    endcase
+  endtask
+
+  // How the last access met the pulse: F dropped in flight, W taken after the fall and dropped,
+  // O withdrawn before it was taken, C completed
+  function automatic string pulse_outcome(int kind);
+    bit is_write;
+    bit taken;
+    bit dropped;
+    realtime accepted;
+    is_write = kind % 6 == 1 || kind % 6 == 2 || kind % 6 == 4;
+    taken = is_write ? write_taken : read_taken;
+    dropped = is_write ? write_dropped : read_dropped;
+    accepted = is_write ? write_accept_time : read_accept_time;
+    if (!dropped) begin
+      return "C";
+    end
+    if (!taken) begin
+      return "O";
+    end
+    return accepted < lite_fall_time ? "F" : "W";
+  endfunction
+
+  task automatic test_lite_pulse();
+    int kind;
+    int since_pulse;
+    int pulses;
+    int falls;
+    int after_fall;
+    int offset;
+    bit armed;
+    bit irq_expected;
+    bit first_checked;
+    int in_flight;
+    int in_window;
+    int irq_checks;
+    string outcome;
+    string sweep;
+    longint offered_edge;
+    longint slowest;
+
+    load_case("reset_traffic");
+    reset_both();
+    clear_case_state();
+    load_program(1'b0);
+    start_frames();
+    drops_allowed = 1'b1;
+    kind = 0;
+    since_pulse = 0;
+    pulses = 0;
+    falls = 0;
+    after_fall = 0;
+    armed = 1'b0;
+    irq_expected = 1'b0;
+    first_checked = 1'b0;
+    in_flight = 0;
+    in_window = 0;
+    irq_checks = 0;
+    outcome = "";
+    sweep = "";
+    slowest = 0;
+    while (frames_done < frame_total || pixels_accepted < pixel_count || armed) begin
+      // Pulse lite_rst_n for a third of a clk cycle, 0 to 19 half cycles after the next acceptance in turn
+      if (!armed && since_pulse == 25) begin
+        armed = 1'b1;
+        falls = lite_falls;
+        after_fall = 0;
+        outcome = "";
+        irq_expected = frames_done >= 1;
+        offset = pulses % 20;
+        fork
+          begin
+            @(lite_accepted);
+            #(period_ns / 4.0 + real'(offset) * period_ns / 2.0);
+            lite_rst_n = 1'b0;
+            #(period_ns / 3.0);
+            lite_rst_n = 1'b1;
+          end
+        join_none
+      end
+
+      // After the access that met the pulse and the one offered next, the first access must complete
+      if (armed && after_fall == 2) begin
+        while (lite_edges - lite_fall_edge < LITE_RESET_EDGES) begin
+          @(posedge lite_clk);
+        end
+        offered_edge = lite_edges;
+        drops_allowed = 1'b0;
+        read_expect(CTRL_ADDR, RUN | IRQ_EN);
+        drops_allowed = 1'b1;
+        if (read_accept_edge - offered_edge > READY_LATENCY) begin
+          fail($sformatf("read after lite reset pulse %0d accepted %0d lite cycles after its offer", pulses,
+                         read_accept_edge - offered_edge));
+        end
+        if (irq_expected) begin
+          if (axil_irq !== 1'b1) begin
+            fail($sformatf("axil_irq low after lite reset pulse %0d with FRAME_DONE and IRQ_EN set", pulses));
+          end
+          irq_checks = irq_checks + 1;
+        end
+        in_flight = in_flight + (outcome.substr(0, 0) == "F");
+        in_window = in_window + (outcome.substr(0, 0) == "W" || outcome.substr(1, 1) == "W");
+        slowest = read_accept_edge - offered_edge > slowest ? read_accept_edge - offered_edge : slowest;
+        sweep = {sweep, " ", outcome};
+        if (offset == 19) begin
+          note($sformatf("lite_rst_n pulses %0d to %0d at 0 to 19 half cycles after an acceptance:%s", pulses - 19,
+                         pulses, sweep));
+          sweep = "";
+        end
+        armed = 1'b0;
+        pulses = pulses + 1;
+        since_pulse = 0;
+      end else begin
+        pulse_access(kind);
+        if (armed && lite_falls != falls) begin
+          outcome = {outcome, pulse_outcome(kind)};
+          after_fall = after_fall + 1;
+        end
+        kind = kind + 1;
+        since_pulse = since_pulse + 1;
+      end
+
+      if (!first_checked && !armed && frames_done >= 1) begin
+        check_first_frame();
+        first_checked = 1'b1;
+      end
+    end
+    drops_allowed = 1'b0;
+    if (sweep != "") begin
+      note($sformatf("lite_rst_n pulses %0d to %0d at 0 to %0d half cycles after an acceptance:%s", pulses - offset - 1,
+                     pulses - 1, offset, sweep));
+    end
+    note($sformatf("%0d lite_rst_n pulses: %0d dropped a transfer in flight, %0d one taken after the fall, %0d checked axil_irq",
+                   pulses, in_flight, in_window, irq_checks));
+    note($sformatf("first access after each pulse taken within %0d lite cycles of its offer", slowest));
+    if (in_flight == 0 || in_window == 0 || irq_checks == 0) begin
+      fail("the pulses did not meet a transfer in flight, a transfer taken after the fall and a raised axil_irq");
+    end
+    close_case();
+  endtask
+
   // Read and write of SCORE_MIN offered in the same cycle
   task automatic check_both(logic [31:0] old_value, logic [31:0] new_value, bit write_first);
     write_check = 1'b0;
@@ -1806,9 +2006,11 @@ module arcus_det_tb;
       "dense": test_dense();
       "directed": test_directed();
       "layers": test_layers();
+      "interlock": test_interlock();
       "frame_errors": run_case("frame_errors");
       "core_reset": test_core_reset();
       "lite_reset": test_lite_reset();
+      "lite_pulse": test_lite_pulse();
       "handshake": test_handshake();
       "registers": test_registers();
       default: fail({"unknown test ", test_name});

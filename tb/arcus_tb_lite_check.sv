@@ -53,6 +53,7 @@ module arcus_tb_lite_check (
 
   always @(posedge lite_clk) begin
     bit settled;
+    bit stretched;
     bit write_taken;
     bit read_taken;
     bit write_done;
@@ -65,6 +66,9 @@ module arcus_tb_lite_check (
       core_edges_in_reset = core_edges_in_reset + 1;
     end
     settled = lite_reset_seen && lite_edges_since_fall > RESET_EDGES;
+
+    // The slave clears for at least two cycles from the third edge, even after a pulse that has already ended
+    stretched = settled && lite_edges_since_fall <= RESET_EDGES + 2;
 
     // Check known levels once the reset has acted
     if (settled) begin
@@ -80,11 +84,12 @@ module arcus_tb_lite_check (
     end
 
     // Drop open transfers and check the outputs in the lite reset
-    if (settled && !lite_rst_n) begin
+    if (settled && (!lite_rst_n || stretched)) begin
       writes_open = 0;
       reads_open = 0;
       if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) begin
-        fail("AXI4-Lite ready or response high during the lite reset");
+        fail(lite_rst_n ? "AXI4-Lite ready or response high in the two cycles after a short lite reset acted"
+                        : "AXI4-Lite ready or response high during the lite reset");
       end
     end
 
@@ -95,7 +100,7 @@ module arcus_tb_lite_check (
       end
     end
 
-    if (settled && lite_rst_n) begin
+    if (settled && lite_rst_n && !stretched) begin
       // Take a write's address and data together
       if (axil_awready !== axil_wready) begin
         fail("axil_awready and axil_wready differ");

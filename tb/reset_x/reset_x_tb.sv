@@ -5,6 +5,7 @@
 module reset_x_tb;
 
   localparam real CORE_PERIOD = 0.925926;
+  localparam int LITE_ALONE_CYCLES = 24;
   localparam int RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 40;
   localparam int WATCH_CYCLES = 600;
@@ -12,8 +13,8 @@ module reset_x_tb;
 
   logic        clk = 1'b0;
   logic        lite_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        lite_rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        lite_rst_n = 1'b1;
 
   logic [31:0] pix_tdata = '0;
   logic        pix_tvalid = 1'b0;
@@ -74,6 +75,36 @@ module reset_x_tb;
   int watched = 0;
   int unknown_cycles = 0;
   int errors = 0;
+  int lite_edges = 0;
+  bit lite_watching = 1'b0;
+  int lite_watched = 0;
+  int lite_unknown_cycles = 0;
+
+  // Watch from the third lite_clk edge after lite_rst_n falls, when the slave's reset acts
+  always @(posedge lite_clk) begin
+    if (!lite_rst_n) begin
+      lite_edges++;
+    end
+    if (lite_edges == 3) begin
+      lite_watching = 1'b1;
+    end
+  end
+
+  // Check the AXI4-Lite outputs on each core cycle of the lite reset, while the core is still unknown
+  always @(negedge clk) begin
+    if (lite_watching) begin
+      logic [5:0] lite_outputs;
+      lite_outputs = {axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid, axil_irq};
+      lite_watched++;
+      if ($isunknown(lite_outputs)) begin
+        lite_unknown_cycles++;
+        if (lite_unknown_cycles <= 10) begin
+          $display("reset_x: FAIL cycle %0d of the lite reset alone: awready %b wready %b bvalid %b arready %b rvalid %b irq %b",
+                   lite_watched, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid, axil_irq);
+        end
+      end
+    end
+  end
 
   // Check every control output on each core cycle once the resets have ended
   always @(negedge clk) begin
@@ -130,7 +161,18 @@ module reset_x_tb;
   endtask
 
   initial begin
-    $display("reset_x: both resets low for %0d core cycles from an unknown state, clocks running", RESET_CYCLES);
+    // Hold the lite reset alone first. The core stays unknown, so a slave output that is not cleared by
+    // the lite reset itself, such as axil_irq following the core's interrupt level, shows as unknown
+    @(negedge lite_clk);
+    lite_rst_n = 1'b0;
+    $display("reset_x: lite_rst_n low alone for %0d core cycles from an unknown state, clocks running", LITE_ALONE_CYCLES);
+    repeat (LITE_ALONE_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    lite_watching = 1'b0;
+    $display("reset_x: AXI4-Lite outputs watched on %0d core cycles of the lite reset alone, %0d with an unknown output",
+             lite_watched, lite_unknown_cycles);
+    $display("reset_x: both resets low for %0d core cycles, clocks running", RESET_CYCLES);
     repeat (RESET_CYCLES) @(posedge clk);
 
     // Release both resets away from a clock edge
@@ -159,11 +201,17 @@ module reset_x_tb;
     disable fork;
     while (watched < WATCH_CYCLES) @(posedge clk);
 
-    if (unknown_cycles > 0 || errors > 0) begin
-      $error("reset_x: %0d of %0d cycles with an unknown control output, %0d access errors", unknown_cycles, watched, errors);
+    if (lite_watched == 0) begin
+      $display("reset_x: FAIL the lite reset alone was not watched");
+      errors++;
+    end
+    if (unknown_cycles > 0 || lite_unknown_cycles > 0 || errors > 0) begin
+      $error("reset_x: %0d of %0d cycles with an unknown control output, %0d of %0d in the lite reset alone, %0d access errors",
+             unknown_cycles, watched, lite_unknown_cycles, lite_watched, errors);
       $display("reset_x: RESULT FAIL");
     end else begin
-      $display("reset_x: RESULT PASS, no control output unknown in %0d cycles after release", watched);
+      $display("reset_x: RESULT PASS, no control output unknown in %0d cycles after release, no AXI4-Lite output in %0d of the lite reset alone",
+               watched, lite_watched);
     end
     $finish;
   end

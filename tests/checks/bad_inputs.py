@@ -128,6 +128,15 @@ def waiting_reset(text):
     return text.replace(reset, "", 1)
 
 
+def irq_reset(text):
+    """Leave the AXI4-Lite slave's interrupt register out of its reset, so that it follows the core's level."""
+    reset = ("    if (lite_rst) begin\n      axil_irq <= 1'b0;\n    end else begin\n"
+             "      axil_irq <= irq_level;\n    end\n")
+    if reset not in text:
+        sys.exit("bad_inputs: no reset of axil_irq")
+    return text.replace(reset, "    axil_irq <= irq_level;\n", 1)
+
+
 EDITS = {
     "more_cells": more_cells,
     "more_decap": more_decap,
@@ -140,6 +149,7 @@ EDITS = {
     "chain_cut": chain_cut,
     "heavy_clock_leaf": heavy_clock_leaf,
     "waiting_reset": waiting_reset,
+    "irq_reset": irq_reset,
 }
 
 

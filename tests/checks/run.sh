@@ -121,6 +121,11 @@ files=$(ls rtl/*.sv | grep -v -e arcus_pkg.sv -e arcus_axil_slave.sv)
 expect_failure reset_x_waiting "reset_x: FAIL" check-reset-x-rtl \
   RESET_X_FILES="rtl/arcus_pkg.sv $work/rtl/arcus_axil_slave.sv $(echo $files) $(echo tb/models/*.sv)"
 
+# Four-state reset: the AXI4-Lite interrupt register left out of its reset, seen while the core is unknown
+edit irq_reset rtl/arcus_axil_slave.sv "$work/rtl/arcus_axil_slave.sv"
+expect_failure reset_x_irq "of the lite reset alone" check-reset-x-rtl \
+  RESET_X_FILES="rtl/arcus_pkg.sv $work/rtl/arcus_axil_slave.sv $(echo $files) $(echo tb/models/*.sv)"
+
 # Drop the large edited copies and keep the logs
 find "$work" -type f \( -name "*.def" -o -name "*.spef" -o -name "*.v" \) -delete
 

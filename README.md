@@ -50,7 +50,7 @@ less well. The miss stands in [signoff/pending](signoff/pending) with its
 figure and cause.
 
 Closed: the specification, interface and review table; the reference model
-and its nine cases; the whole RTL at 32 lanes (frozen at commit d00591a, see
+and its ten cases; the whole RTL at 32 lanes (frozen at commit d00591a, see
 the specification's RTL freeze section); the testbench, with coverage and
 mutants in CI; the constraints for both modes; the flow from synthesis to the
 merged GDS; scan stitching; the own checks of the targets that sign-off does
