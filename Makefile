@@ -171,10 +171,11 @@ clean-flow:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of the routed design, then the own checks on it
+# Whole sign-off of the routed design, then the own checks on it (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 # Run the own checks even when sign-off fails, and fail if either did
+SIGNOFF_FLAGS ?=
 signoff: final picture-final
 	status=0; \
-	signoff run signoff/arcus_det.toml -j 4 --out $(BUILD)/signoff/arcus_det || status=1; \
+	signoff run signoff/arcus_det.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/arcus_det || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
