@@ -165,6 +165,7 @@ clean-flow:
 
 # Own checks of the routed design (instances, clock tree, Vt share, outline, layers, scan shift, four-state reset)
 -include scripts/checks.mk
+include flow/views.mk
 
 # Continuous integration: the model, the bench with mutants, the flow through placement and the own checks
 .PHONY: ci signoff

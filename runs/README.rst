@@ -100,7 +100,9 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 53.3%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
-lane count. It reached no layout stage.
+lane count. It reached no layout stage. Run 11
+(`11 <11_views_readback.rst>`_) wrote the hand-off views of run 09's layout
+and read them back against sign-off's slack. It changed no layout.
 
 ``signoff.csv`` is written by ``signoff run signoff/arcus_det.toml --record``
 (run 09) and holds the figures that later whole runs are compared with.

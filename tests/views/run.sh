@@ -1,0 +1,93 @@
+#!/bin/bash
+# Read-back of the hand-off views on bad inputs
+
+cd "$(dirname "$0")/../.."
+views=${VIEWS_DIR:-build/views}
+report=${VIEWS_SIGNOFF_REPORT:-build/signoff/views_slack/report.json}
+work=$views/bad
+passed=0
+failed=0
+
+for file in "$views/arcus_det.lef" "$views/arcus_det_func.sdc" "$views/check/timing_func_FF.log" "$report"; do
+  if [ ! -f "$file" ]; then
+    echo "run: FAIL no $file, run make views-check first"
+    exit 1
+  fi
+done
+rm -rf "$work"
+mkdir -p "$work"
+
+# Run a make target and expect it to fail with the given line
+expect_failure() {
+  local name=$1 line=$2
+  shift 2
+  echo "run: $name, expecting \"$line\""
+  make -s --no-print-directory VIEWS_DIR="$views" "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -qF "$line" "$work/$name.log"; then
+    echo "run: $name rejected as expected"
+    grep -F "$line" "$work/$name.log" | head -3
+    passed=$((passed + 1))
+  else
+    echo "run: $name NOT rejected (exit $status)"
+    tail -20 "$work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Abstract: one pin taken out, and the supply pins under a blockage
+python3 - "$views/arcus_det.lef" "$work/no_pin.lef" "$work/m9_blocked.lef" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+pin = re.search(r"^  PIN det_tvalid\n.*?^  END det_tvalid\n", text, re.M | re.S)
+open(sys.argv[2], "w").write(text[:pin.start()] + text[pin.end():])
+blocked = text.replace("  OBS\n", "  OBS\n    LAYER M9 ;\n     RECT  0 0 273.24 183.6 ;\n", 1)
+open(sys.argv[3], "w").write(blocked)
+EOF
+expect_failure abstract_no_pin "views_check_layout: FAIL SS model pins match the abstract" \
+  views-check-layout VIEWS_CHECK_DIR="$work/no_pin" VIEWS_CHECK_LEF="$work/no_pin.lef"
+expect_failure abstract_m9_blocked "views_check_layout: FAIL no blockage over the supply pins" \
+  views-check-layout VIEWS_CHECK_DIR="$work/m9_blocked" VIEWS_CHECK_LEF="$work/m9_blocked.lef"
+expect_failure abstract_missing "views_check_layout: FAIL cannot measure" \
+  views-check-layout VIEWS_CHECK_DIR="$work/missing_lef" VIEWS_CHECK_LEF="$work/missing.lef"
+
+# Constraints: the source file, which needs the budget helper
+expect_failure constraints_with_helper "views_check_timing: FAIL cannot measure: the constraints loaded the budget helper" \
+  "$work/helper/timing_func_FF.log" views-compare VIEWS_CHECK_DIR="$work/helper" VIEWS_CHECK_SDC=constraints/arcus_det_func.sdc
+
+# Parasitics: one loaded net taken out
+python3 - "$views/arcus_det_SS.spef" "$work/missing_net.spef" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+for block in re.finditer(r"^\*D_NET .*?^\*END\n", text, re.M | re.S):
+    if re.search(r"^\*I \S+ I\b", block[0], re.M):
+        open(sys.argv[2], "w").write(text[:block.start()] + text[block.end():])
+        print("run: took out", block[0].splitlines()[0])
+        break
+EOF
+expect_failure parasitics_missing_net "views_check_timing: FAIL loaded nets without parasitics" \
+  "$work/spef/timing_func_SS.log" views-compare VIEWS_CHECK_DIR="$work/spef" VIEWS_CHECK_SPEF="$work/missing_net.spef"
+
+# Comparison: sign-off's hold 2 ps better than the read-back, and a read-back that is missing
+mkdir -p "$work/shifted"
+cp "$views"/check/timing_*.log "$work/shifted/"
+python3 - "$report" "$work/shifted/report.json" <<'EOF'
+import json
+import sys
+report = json.load(open(sys.argv[1]))
+report["figures"]["hold_slack_func_FF_ns"] += 0.002
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+expect_failure slack_shifted "views_compare: FAIL func hold at FF differs from sign-off's" \
+  views-compare VIEWS_CHECK_DIR="$work/shifted" VIEWS_SIGNOFF_REPORT="$work/shifted/report.json"
+mkdir -p "$work/no_log"
+cp "$views"/check/timing_*.log "$work/no_log/"
+rm "$work/no_log/timing_func_SS.log"
+expect_failure slack_no_log "views_compare: FAIL $work/no_log/timing_func_SS.log does not exist" \
+  views-compare VIEWS_CHECK_DIR="$work/no_log" VIEWS_SIGNOFF_REPORT="$report"
+
+rm -f "$work"/*.lef "$work"/*.spef
+echo "run: $passed as expected, $failed not"
+[ $failed -eq 0 ]

@@ -37,6 +37,7 @@ runs/signoff.csv). Where a figure comes from the whole run on commit b3271c1
 | LVS | clean | pass | sign-off lvs |
 | Scan chains | 16 core and 1 lite, full scan | 17 chains shift, only the 4 synchronizer flops off them | own scan shift simulation |
 | Reset | no unknown control output | none unknown in 600 cycles | own four-state run, RTL and netlist |
+| Hand-off views | slack read back within 1 ps of sign-off | setup 0.000 ps at SS, hold +0.294 ps at FF, func and shift | own read-back (run 11) |
 | Timing ECO | 1.125 GHz | not started | |
 
 ## Status
@@ -54,12 +55,15 @@ and its ten cases; the whole RTL at 32 lanes (frozen at commit d00591a, see
 the specification's RTL freeze section); the testbench, with coverage and
 mutants in CI; the constraints for both modes; the flow from synthesis to the
 merged GDS; scan stitching; the own checks of the targets that sign-off does
-not measure, each shown failing on a bad input.
+not measure, each shown failing on a bad input; the hand-off views (GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF and SDC), read back against
+sign-off's slack on run 09's layout (run 11). The views and their read-back
+need a routed layout, so CI does not run them.
 
 Open: the drop miss above. The timing ECO to 1.125 GHz and its sign-off
-configuration have not been started, and nor have the hand-off views (LEF,
-Liberty, SPEF). The SRAM timing views are typical only, so every figure that
-rests on them (slack through the macros, power, IR drop) is an estimate.
+configuration have not been started. The SRAM timing views are typical only,
+so every figure that rests on them (slack through the macros, power, IR drop)
+is an estimate.
 
 ## Using the repository
 
@@ -77,6 +81,8 @@ input.
 | `make picture-final` | Picture of the routed layout |
 | `make equivalence` | Equivalence of the placed netlist with the RTL |
 | `make early` | Sign-off's early checks on the placed layout |
+| `make views` | Hand-off views of the final layout in `build/views/`, see the flow guide |
+| `make -j2 views-check` | Read-back of the views, held to sign-off's slack within 1 ps |
 | `make checks` | Own checks on the routed layout, scan shift and reset simulations |
 | `make signoff` | The whole flow, the whole sign-off run and the own checks |
 
