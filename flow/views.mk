@@ -22,7 +22,7 @@ VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/arcus_det_%.lib)
 VIEWS_FILES := $(VIEWS_DIR)/arcus_det.gds $(VIEWS_DIR)/arcus_det.lef $(VIEWS_DIR)/arcus_det.v $(VIEWS_DIR)/arcus_det_physical.v \
   $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS)
 
-.PHONY: views views-check views-check-layout views-compare views-test
+.PHONY: views views-check views-check-layout views-compare views-test views-insertion
 
 views: $(VIEWS_FILES)
 	@echo "views: $(words $(VIEWS_FILES)) files in $(VIEWS_DIR) from $(VIEWS_DB) at $(VIEWS_PERIOD) ps"
@@ -124,3 +124,11 @@ views-check: $(VIEWS_CHECK_DIR)/layout.log $(VIEWS_TIMING_LOGS) $(VIEWS_SIGNOFF_
 # Show the read-back failing on bad inputs
 views-test:
 	bash tests/views/run.sh
+
+# Mean clock insertion at each corner, which a chip's tree balances to
+views-insertion: $(VIEWS_FILES)
+	@for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner sta -no_splash -exit scripts/report_insertion.tcl > $(VIEWS_DIR)/insertion_$$corner.log 2>&1 || \
+	    { tail -5 $(VIEWS_DIR)/insertion_$$corner.log; exit 1; }; \
+	  grep "^report_insertion:" $(VIEWS_DIR)/insertion_$$corner.log || exit 1; \
+	done
