@@ -459,8 +459,8 @@ RTL freeze
 
 The RTL is frozen at commit d00591a, after the first whole sign-off run
 and the mutant runs called for their last changes. Coverage is then 99.4% of
-lines and 98.6% of branches (sign-off's coverage check in run 09), and CI runs it on
-every landing. A later RTL change needs a reason from a report, a review
+lines and 98.6% of branches (sign-off's coverage check in runs 09 and 10),
+and CI runs it on every landing. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed here with it.
 
 .. list-table::
@@ -473,6 +473,10 @@ finding or a failing test, and is listed here with it.
      - 268.92 x 179.28 um (3:2), 48,212 um2
    * - Die
      - 273.24 x 183.60 um, 2.16 um margin all round
+   * - Die area
+     - 50,167 um2, inside the limits' die-area goal of 49,660 to 50,170 um2
    * - Utilization
-     - 53.28% of the core on the routed layout of commit 23fd06d (own check, run 09) (cells and
-       taps 7,658 um2, macros 17,863 um2)
+     - 53.28% of the core on the routed layout of commit 5d4be91 (own
+       check, run 10): cells 7,659 um2, taps 164 um2 and macros
+       17,863 um2. Sign-off's cell area figure (7,658.7 um2) leaves the taps
+       out, so it gives 52.9% with the macros alone

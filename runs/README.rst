@@ -3,7 +3,8 @@ Run records
 
 Each run that decided something about the layout has a page of its own in
 this folder. Slack is setup at the slow corner and hold at the fast corner,
-as the flow reads them at the last stage that the run reached. Area is the
+as sign-off reads them for a run marked sign-off, and otherwise as the flow
+reads them at the last stage that the run reached. Area is the
 utilization of the core, cells and taps without fill, plus the macros.
 
 .. list-table::
@@ -98,11 +99,20 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.3%
+   * - `10 <10_macro_m7_straps.rst>`_, M7 straps over the SRAMs, sign-off
+     - final, GDS
+     - 29.6
+     - 0
+     - 12.6
+     - 0
+     - 0
+     - 53.3%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
 (`11 <11_views_readback.rst>`_) wrote the hand-off views of run 09's layout
 and read them back against sign-off's slack. It changed no layout.
 
-``signoff.csv`` is written by ``signoff run signoff/arcus_det.toml --record``
-(run 09) and holds the figures that later whole runs are compared with.
+``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout (run 10, commit 5d4be91) and holds the figures that later
+whole runs are compared with.

@@ -1,16 +1,16 @@
 name,figure,value
 arcus_det,bench_mac_util_pct,98.85
 arcus_det,bench_nms_box_cycles,138
-arcus_det,cell_area_um2,7657.65
+arcus_det,cell_area_um2,7658.67
 arcus_det,core_area_um2,48212
 arcus_det,die_area_um2,50166.9
 arcus_det,excepted_endpoints,28
 arcus_det,exceptions,6
-arcus_det,hold_slack_ns,0.012363
+arcus_det,hold_slack_ns,0.012606
 arcus_det,max_delays_ns,5.46296
 arcus_det,period_ns,0.925926
-arcus_det,power_mw,75.2564
-arcus_det,setup_slack_ns,0.035914
+arcus_det,power_mw,75.2687
+arcus_det,setup_slack_ns,0.029552
 arcus_det,synth_cells,44960
 arcus_det,timed_endpoints,38251
-arcus_det,wire_length_um,477641
+arcus_det,wire_length_um,479274
