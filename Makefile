@@ -172,11 +172,21 @@ include flow/views.mk
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of the routed design, then the own checks on it (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
-# Run the own checks even when sign-off fails, and fail if either did
+# Both revisions to GDS with their views, both whole sign-off runs side by side, then the own checks
+# Run the own checks even when sign-off fails, and fail if either did. SIGNOFF_FLAGS=--release applies the
+# release bars, and --record writes runs/signoff.csv, one revision at a time (BASE_ or ECO_SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?=
-signoff: final picture-final
+BASE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_DIR := $(BUILD)/signoff
+signoff: final picture-final eco views views-insertion eco-views
+	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run signoff/arcus_det.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/arcus_det || status=1; \
-	$(MAKE) -k checks || status=1; \
+	signoff run signoff/arcus_det.toml -j 4 $(BASE_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det > $(SIGNOFF_DIR)/arcus_det.log 2>&1 & base=$$!; \
+	signoff run signoff/arcus_det_eco.toml -j 4 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_eco > $(SIGNOFF_DIR)/arcus_det_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_DIR)/arcus_det.log $(SIGNOFF_DIR)/arcus_det_eco.log; \
+	$(MAKE) -k checks eco-checks views-check eco-views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det || status=1; \
 	exit $$status
+
+include eco/eco.mk

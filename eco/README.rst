@@ -1,0 +1,199 @@
+Arcus-DET timing ECO
+====================
+
+The timing ECO takes the routed base of Arcus-DET, signed off with
+``core_clk`` at 925.926 ps, to 1.125 GHz. It works on the base's final
+database and changes only threshold voltages, cell sizes and buffers. The
+logic, the macros and their places, the pins, the power grid and the clock
+root and trunks stay as they are.
+
+The ECO times the layout with the base's own constraint files. It sets
+``core_period`` to 888.889 ps before the functional SDC is read, and the SDC
+derives ``lite_clk`` and every port budget from it, so each port keeps its
+share of the period. Uncertainty, on-chip variation and the SRAM derate are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Share
+     - Of
+     - Budget
+   * - ``pix_*``
+     - 45.0%
+     - ``core_clk``, 888.889 ps
+     - 400.0 ps
+   * - ``det_*``
+     - 40.5%
+     - ``core_clk``
+     - 360.0 ps
+   * - ``scan_in``, ``scan_out``
+     - 40.0%
+     - ``core_clk``
+     - 355.6 ps
+   * - ``axil_*``
+     - 50.0625%
+     - ``lite_clk``, 1,777.778 ps
+     - 890.0 ps
+   * - ``scan_lite_in``, ``scan_lite_out``
+     - 40.0%
+     - ``lite_clk``
+     - 711.1 ps
+   * - ``rst_n``, ``lite_rst_n`` (maximum delay)
+     - 50.0%
+     - ``core_clk``
+     - 444.4 ps
+
+Running the ECO
+---------------
+
+You run the ECO from the project root with make. ``make eco`` first makes
+the base's final layout if its inputs have changed (``make final``), copies
+its database, DEF, netlist and GDS to ``build/eco/base/``, and then runs every
+round on the one before. A round is redone when its script, the ECO's shared
+scripts, the flow settings or the constraints change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Target
+     - Result
+     - Run time
+   * - ``eco-round0``
+     - The unchanged base timed at the ECO period, ``round0/``
+     - 15 s
+   * - ``eco-round1``
+     - Round 1 with its GDS, equivalence and own checks, ``round1/``
+     - 3.5 min
+   * - ``eco-round2``
+     - Round 2 with the same, ``round2/``
+     - 3.5 min, and about 1 min more for each few hundred nets routed again
+   * - ``eco``
+     - All of the above, the final layout in ``final/`` and the flow's own layout checks on it (``eco-checks``)
+     - 7.5 min
+   * - ``eco-signoff``
+     - Sign-off's slack and electrical checks of ``final/``, in ``build/signoff/eco_try/``
+     - 12 min
+   * - ``check-eco-tests``
+     - The ECO's own checks on bad inputs, also part of ``check-tests``
+     - 1 min
+
+The round folders named above lie below ``build/eco/``. Each round folder holds
+the round's log (``round.log``), the layout database, DEF, netlist and GDS,
+the extracted parasitics, the worst setup and hold paths, the limit
+violators, and the logs of the checks. ``final/`` holds a copy of the last
+round's layout.
+
+``eco-signoff`` takes ``ECO_STAGE`` (a round's folder, ``final`` by default),
+``ECO_SIGNOFF_ONLY`` (``slack,electrical`` by default) and
+``ECO_SIGNOFF_OUT``. For example, you run sign-off's frozen check and goals
+on round 1 with::
+
+    make eco-signoff ECO_STAGE=round1 ECO_SIGNOFF_ONLY=frozen,goals ECO_SIGNOFF_OUT=build/signoff/eco_frozen
+
+``ECO_PERIOD`` in the environment runs a trial at another period. Give make
+a folder of its own for it, so that the ECO's folders stay as they are::
+
+    ECO_PERIOD=860 make eco ECO=build/eco_trial860
+
+Rounds
+------
+
+Round 0 reads the base, extracts the routed wires and reports setup at the
+slow corner and hold at the fast one: worst and total negative slack, and the
+failing endpoints of each path group (``reg2reg``, ``in2reg``, ``reg2out``,
+``in2out``), with the 30 worst paths of each group in
+``round0/setup_paths.rpt``. The rounds after it are planned from these paths.
+
+Every round reads its start, extracts it, and marks each clock net and each
+cell that drives one as dont-touch, so that no repair changes the clock
+network.
+
+Round 1 swaps threshold voltages on the late paths. Each pass takes every
+endpoint at the slow corner with less than 10 ps of setup slack, and makes
+each cell on its worst path one Vt faster (RVT to LVT, LVT to SLVT). Passes
+repeat, four at most, until no endpoint is under the margin. A swap that
+would take SLVT over 30% of the logic cells is skipped. Swaps that have put a
+path under 8 ps of hold at the fast corner are then taken back. A swap keeps
+the cell's footprint and pins, so no wire is routed again.
+
+Round 2 sizes and buffers what round 1 leaves short of the 10 ps margin, and
+pads hold to 8 ps at both corners. It runs inside an incremental routing
+session, with the fill removed. The logic is kept (no pin swaps, rebuilt cones
+or dropped inverters), no cell is moved for wire length, and no buffer is
+removed. The new and resized cells are then legalized with every other cell
+locked. The wires of each net on an added, moved or resized cell are
+destroyed, and global routing and detailed routing redo only those nets. If
+the router finds a pin without access on a net that was not touched
+(DRT-1231), that net's wires are destroyed too and the router runs once more.
+Any router violation left stops the round.
+
+Each round ends alike: fill, supply connections, the database, DEF and
+netlist (written before extraction, which drops the router's patches), the
+merged GDS from ``flow/merge_gds.py``, extraction and the timing report.
+
+Margins
+-------
+
+On the base, the ECO's timing reads setup about 10 ps below sign-off's, and
+once the flops that launch the shortest paths are swapped it reads hold about
+2 ps above sign-off's. The 10 ps setup margin therefore leaves about 20 ps at
+sign-off, and the 8 ps hold margin about 6 ps. SLVT cells leak most, so the
+Vt swaps stop at 30% SLVT, short of the 35% limit, to keep power and drop
+near the base's.
+
+Checks
+------
+
+Each round is held to the base by three checks, which stop ``make eco`` on a
+miss or when they cannot measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - Limit
+     - Log
+   * - Equivalence
+     - The round's netlist equals the base's final netlist, register by register
+     - ``ROUND/equiv/``
+   * - ``scripts/check_disturbance.py``
+     - Instances added, removed and moved together at most 3% of the base's
+       cells and macros (1,528 of 50,947 in run 10)
+     - ``ROUND/disturbance.log``
+   * - ``scripts/check_eco_frozen.py``
+     - Clock trunk buffers and wires, macros and the supply wires and vias
+       below M8 as in the base
+     - ``ROUND/frozen.log``
+
+A cell resized in place, which includes every Vt swap, is reported but not
+counted as a disturbance. A cell that moved counts once, whether it was also
+resized or not. The clock trunks are the nets under the trunk rule and the
+chain of single buffers from each clock port to the first net that fans out.
+On the base these are the trunk repeater and root buffer of ``core_clk``, and
+the delay buffers of ``lite_clk`` with the first tree buffer behind them.
+
+``tests/eco/run.sh`` shows each check failing on bad inputs made from a small
+layout and netlist in ``tests/eco/``, and from the flow's furthest layout.
+
+Sign-off
+--------
+
+The ECO's sign-off configuration is ``signoff/arcus_det_eco.toml``. It
+includes ``signoff/arcus_det_eco.limits.toml`` first, which sets the
+functional periods of ``core_clk`` (0.888889 ns) and ``lite_clk``
+(1.777778 ns), and then the base's limits unchanged, so that every other bar
+stays the same. Its ``func`` mode gives the SDC ``core_period`` as a mode
+variable, and its design file, ``design_eco.json``, gives the bench the same
+periods, so that the workload's power is taken at the ECO's rate. The configuration adds sign-off's frozen check against the base's
+DEF (logic, ports, pins, pin order, outline, and the layers V7 to M9) and a
+goal of at most 1,528 cells added and moved. Its files follow the stage
+variable, ``final`` unless ``-D stage=round1`` or the like names a round.
+
+The rounds that were run, with their figures, are recorded in
+``runs/eco_rounds.rst``. The tools behind each step are listed in
+``tools/README.rst``.
