@@ -141,7 +141,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Supplies: pins on M9, M8 and M9 for supplies only, no supply straps on M7
+# Supplies: pins on M9, M8 and M9 for supplies only, and supply straps on M7 only over the macros, narrower than M7.W.2 allows
+set macro_areas {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    lappend macro_areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set m7_straps 0
 foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
   foreach swire [$net getSWires] {
@@ -154,7 +163,20 @@ foreach net [$block getNets] {
         check 0 "signal net [$net getName] has a wire on $layer"
       }
       if {$supply && $layer eq "M7"} {
-        check 0 "supply net [$net getName] has a strap on M7"
+        incr m7_straps
+        set inside 0
+        foreach area $macro_areas {
+          lassign $area lx ly ux uy
+          if {[$shape xMin] >= $lx && [$shape xMax] <= $ux && [$shape yMin] >= $ly && [$shape yMax] <= $uy} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          check 0 [format "supply net %s has an M7 strap outside the macros at x %.3f um" [$net getName] [um [$shape xMin]]]
+        }
+        if {[um [expr {[$shape xMax] - [$shape xMin]}]] > 0.64} {
+          check 0 [format "supply net %s has an M7 strap %.3f um wide, over the 0.64 um of M7.W.2" [$net getName] [um [expr {[$shape xMax] - [$shape xMin]}]]]
+        }
       }
     }
   }
@@ -171,6 +193,7 @@ foreach net [$block getNets] {
     }
   }
 }
+check [expr {$m7_straps > 0}] "$m7_straps supply straps on M7, all over the macros"
 lassign [split $signal_layers -] lowest highest
 check [expr {$highest eq "M7" && $lowest in {M1 M2 M3}}] "signals route on $signal_layers, M8 and M9 carry supplies only"
 

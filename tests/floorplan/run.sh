@@ -33,6 +33,12 @@ if [ -f $placed ]; then
   expect_failure "placed layout, weight bank 1 turned" "$work/turned.def" "is R180, R0 or MY"
 fi
 
+# The placed layout with one M7 supply strap made wider than M7.W.2 allows
+if [ -f $placed ]; then
+  sed -E '0,/\+ ROUTED M7 160 \+ SHAPE STRIPE/ s/\+ ROUTED M7 160 \+ SHAPE STRIPE/+ ROUTED M7 800 + SHAPE STRIPE/' $placed > "$work/wide.def"
+  expect_failure "placed layout, one M7 strap 0.8 um wide" "$work/wide.def" "over the 0.64 um of M7.W.2"
+fi
+
 # The frozen outline with a utilization band that the netlist misses must stop the floorplan
 netlist=build/flow/synth/arcus_det.v
 if [ -f $netlist ]; then
