@@ -32,7 +32,7 @@ EQUIV_DIR := $(FLOW)/equivalence
 EQUIV_NETLIST := $(FLOW)/place/arcus_det.v
 EQUIV_STAGES := $(FLOW)/synth/stages
 
-.PHONY: synth floorplan place cts route final drop picture picture-final equivalence early check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan place cts route final drop picture picture-final doc-picture equivalence early check-floorplan ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -136,6 +136,11 @@ $(DROP_MAP): $(STAMPS)/drop.sha256
 $(PICTURE): $(STAMPS)/picture.sha256
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail $(@D)/picture.log; exit 1)
+
+# Small picture of the routed layout for the README, committed
+doc-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/images/arcus_det_routed.png PICTURE_RESOLUTION=0.43 \
+	  openroad -exit flow/picture.tcl > $(FLOW)/picture/doc_picture.log 2>&1 || (tail $(FLOW)/picture/doc_picture.log; exit 1)
 
 # Picture of the routed layout
 $(FINAL_PICTURE): $(STAMPS)/picture_final.sha256
