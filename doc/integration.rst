@@ -1,0 +1,259 @@
+Arcus-DET integration notes
+===========================
+
+Arcus-DET is delivered as one hardened ASAP7 block, 273.24 x 183.60 um, with
+its own clock trees, scan chains and power grid up to M9. These notes give
+what you need to place it in the chip, clock it, feed it and time it. The
+ports and registers are described in Arcus-DET interface, and the inside of
+the block in Arcus-DET specification.
+
+Revisions
+---------
+
+Two revisions ship, built from the same frozen netlist and the same routed
+database. They share the outline, the pins, the power grid, the clock trees
+and the LEF abstract, so you can swap one for the other without touching the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Revision
+     - ``clk`` period
+     - Use
+   * - Base
+     - 925.926 ps (1.08 GHz)
+     - Every product mode. Signed off as ``arcus_det``.
+   * - ECO
+     - 888.889 ps (1.125 GHz)
+     - The higher-resolution sensor mode, once it is qualified. Made from the
+       base's routed database by timing ECO rounds that swap threshold
+       voltages, resize and buffer. Signed off as ``arcus_det_eco``.
+
+``lite_clk`` runs at half the core rate in both. The ECO revision also runs
+at the base's rate. Its views differ from the base's in timing only, so the
+chip's timing must read the views of the revision that it builds.
+
+Pins
+----
+
+Signal pins lie on the west and south edges, on M4 and M5. The LEF gives each
+pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 12 10 43
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``
+     - West
+     - M4
+     - Lowest 20 um of the core, next to the southwest corner
+   * - ``pix_*``, ``axil_*``
+     - West
+     - M4
+     - Above the clocks and resets, below the macro row
+   * - ``det_*``, ``scan_*``, ``test_mode``
+     - South
+     - M5
+     - Spread along the edge
+   * - ``VDD``, ``VSS``
+     - Top
+     - M9
+     - 25 straps of each, 1.6 um wide, alternating every 10.8 um over the
+       whole height
+
+The abstract obstructs M1 to M8 over the whole block. M1 to M7 carry the
+block's signals, and M8 carries power straps that are not pins, so a chip
+wire on M8 over the block would short them. You reach the block's supply only
+on M9.
+
+Clocks
+------
+
+Both clocks enter at the southwest corner. Inside, ``clk`` runs on a trunk
+with a double-width rule to a root buffer in the middle of the logic band,
+and the tree below it reaches every flip-flop and SRAM clock pin.
+``lite_clk`` has its own tree, delayed to match the core tree's insertion,
+since paths between the two clocks are timed as synchronous. The chip's tree
+must deliver ``clk`` and ``lite_clk`` to the block's pins with their rising
+edges aligned, and balance its own sinks to the mean insertion below.
+
+.. list-table:: Clock insertion from the pin to the sinks, without on-chip variation, base layout of run 10
+   :header-rows: 1
+   :widths: 16 12 12 20 40
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Mean (ps)
+     - Range (ps)
+   * - ``clk``
+     - SS
+     - 8,514
+     - 201.1
+     - 187.4 to 228.9
+   * - ``clk``
+     - TT
+     - 8,514
+     - 154.6
+     - 143.0 to 177.7
+   * - ``clk``
+     - FF
+     - 8,514
+     - 130.2
+     - 119.0 to 150.4
+   * - ``lite_clk``
+     - SS
+     - 97
+     - 194.8
+     - 192.6 to 196.9
+   * - ``lite_clk``
+     - TT
+     - 97
+     - 145.1
+     - 143.3 to 146.9
+   * - ``lite_clk``
+     - FF
+     - 97
+     - 117.8
+     - 116.2 to 119.3
+
+``make views-insertion`` prints these figures from the views of a layout.
+The ECO keeps the clock root and trunks, and its rounds touch no clock
+buffer, so the ECO revision has the same insertion.
+
+Port budgets
+------------
+
+Each port's budget is the delay that the chip may spend outside the block,
+counted from the clock edge as it arrives at the block's registers. The
+block keeps the rest of the period, less the uncertainty. Every budget is a
+fixed share of its clock's period, so the ECO revision's budgets are smaller
+in proportion. The minimum external delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Share
+     - Clock
+     - Base (ps)
+     - ECO (ps)
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``, ``pix_tready``
+     - 45.0%
+     - ``clk``
+     - 416.7
+     - 400.0
+   * - ``det_tdata``, ``det_tvalid``, ``det_tlast``, ``det_tready``
+     - 40.5%
+     - ``clk``
+     - 375.0
+     - 360.0
+   * - ``axil_*``
+     - 50.0625%
+     - ``lite_clk``
+     - 927.1
+     - 890.0
+   * - ``scan_in``, ``scan_out``
+     - 40.0%
+     - ``clk``
+     - 370.4
+     - 355.6
+   * - ``scan_lite_in``, ``scan_lite_out``
+     - 40.0%
+     - ``lite_clk``
+     - 740.7
+     - 711.1
+   * - ``rst_n``, ``lite_rst_n``
+     - 50.0%
+     - ``clk``, as a maximum delay from the pin
+     - 463.0
+     - 444.4
+
+Inputs are timed with a BUFx4 driver of the low-threshold library and outputs
+with a 10 fF load, and ``clk`` and ``lite_clk`` with a BUFx8 driver. The
+clock uncertainty is 25 ps for setup and 8 ps for hold, and on-chip variation
+is 5% on cells and wires (10% on the SRAMs).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer on
+its own clock, and both clocks must run while their reset is low. You can
+release the two resets in either order, but the block accepts no AXI4-Lite
+transfer until both have ended and takes no pixel until ``rst_n`` has ended.
+A reset has ended at the later of its pin's release and the third rising
+edge of its clock after the pin fell.
+
+A core reset alone clears the engine, its queues and the output FIFO, and
+drops the frame in progress without a trailer. Because ``det_tvalid`` falls
+in the reset, the detection receiver must share ``rst_n``. An AXI4-Lite
+transfer that was already accepted ends with SLVERR. A lite reset alone
+drops the AXI4-Lite transfer in flight without a response and leaves the
+engine, its frame and its registers as they were. SRAM contents survive both
+resets. Arcus-DET interface, section Clocks and resets, gives the exact
+cycles.
+
+In test, ``test_mode`` high bypasses the reset synchronizers so that the
+scan chains control every flip-flop, and ``scan_en`` selects shift. Both must
+be held low in the application.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 0.7 V typical, and ground ``VSS``, both
+on the M9 straps. Its power on the bench's workload at the typical corner is
+75.3 mW, of which the SRAMs draw 57.0 mW with the specification's array power
+(run 10).
+
+The block's own static drop, fed ideally at every M9 strap, is 0.84% on VDD
+and 0.77% on VSS (run 10). The specification allows 3% on each rail from the
+chip's supply to the cells, and the chip's and the block's drops add, so the
+chip's grid and bumps must hold their share to 3% less the block's own, about
+2.1% on each rail. Feed every M9 strap of each rail, since the block's figure
+assumes them all fed.
+
+Views
+-----
+
+``make views`` writes every view of the base revision into ``build/views/``
+from the routed database, and ``make eco-views`` does the same for the ECO
+revision into ``build/eco/views/``. Each Liberty model is written in a session
+with only its corner loaded and from constraints without the port drivers,
+so that a driving cell is not counted into its arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``arcus_det.gds``
+     - Merged layout, the cells' own layouts and the SRAMs' abstracts
+   * - ``arcus_det.lef``
+     - Abstract: outline, signal pins, supply pins on M9, obstructions on M1
+       to M8
+   * - ``arcus_det_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the functional mode at each corner
+   * - ``arcus_det.v``, ``arcus_det_physical.v``
+     - Netlist without and with fill, tap and other physical cells
+   * - ``arcus_det_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Extracted parasitics at each corner
+   * - ``arcus_det_func.sdc``, ``arcus_det_shift.sdc``
+     - Constraints of each mode with every number resolved
+
+``make views-check`` reads the LEF and the models back into the layout tool
+and times the written netlist, parasitics and constraints in a fresh timer
+session. On the base layout this reproduced sign-off's worst setup and hold
+slack within 1 ps (run 11).
+
+The SRAMs have typical timing views only, which the flow uses at every
+corner with a 10% derate. Every figure that runs through an SRAM (slack on
+SRAM read and write paths, the models' arcs that pass through one, power and
+the drop) is therefore an estimate.
