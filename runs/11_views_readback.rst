@@ -119,6 +119,62 @@ of the abstract, a blockage over the supply pins, a missing abstract, the
 source constraints that load the budget helper, a loaded net taken out of
 the parasitics, sign-off's hold moved by 2 ps and a missing read-back log.
 
+Both revisions of run 12
+------------------------
+
+``make signoff`` on the clean checkout of run 12 wrote the views of both
+revisions and read each back against its own whole sign-off run: the base
+from ``build/flow/final/`` at 925.926 ps, and the ECO revision from
+``build/eco/final/`` at 888.889 ps (``make eco-views-check``). Both passed.
+
+::
+
+    views_compare: sign-off figures from build/signoff/arcus_det/report.json
+    views_compare: func   SS     setup      29.552         29.552      +0.000 pass
+    views_compare: func   FF     hold       12.868         12.606      +0.262 pass
+    views_compare: RESULT PASS
+    views_compare: sign-off figures from build/signoff/arcus_det_eco/report.json
+    views_compare: func   SS     setup      17.293         17.293      +0.000 pass
+    views_compare: func   FF     hold        9.123          9.123      +0.000 pass
+    views_compare: RESULT PASS
+
+.. list-table:: Read-back of run 12 against sign-off, ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Revision and figure
+     - Views
+     - Sign-off
+     - Difference
+     - Limit
+   * - Base, setup, func, SS
+     - 29.552
+     - 29.552
+     - 0.000
+     - 1
+   * - Base, hold, func, FF
+     - 12.868
+     - 12.606
+     - +0.262
+     - 1
+   * - ECO, setup, func, SS
+     - 17.293
+     - 17.293
+     - 0.000
+     - 1
+   * - ECO, hold, func, FF
+     - 9.123
+     - 9.123
+     - 0.000
+     - 1
+
+The shift mode agreed as closely in both. The base's hold difference is again
+the reference register of the port budgets. The ECO's worst hold path is a
+register path, so it does not depend on that register. The mean clock
+insertion that ``make views-insertion`` reads from the views is the same for
+both revisions, since the ECO changed no clock cell (core_clk 201.1, 154.6
+and 130.2 ps, lite_clk 194.8, 145.1 and 117.8 ps at SS, TT and FF).
+
 What was not checked
 --------------------
 

@@ -107,12 +107,25 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.3%
+   * - `12 <eco_rounds.rst>`_, ECO revision at 888.889 ps, sign-off
+     - ECO round 2, GDS
+     - 17.3
+     - 0
+     - 9.1
+     - 0
+     - 0
+     - 53.3%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
-(`11 <11_views_readback.rst>`_) wrote the hand-off views of run 09's layout
-and read them back against sign-off's slack. It changed no layout.
+(`11 <11_views_readback.rst>`_) wrote the hand-off views and read them back
+against sign-off's slack, first on run 09's layout and then on both
+revisions of run 12. It changed no layout. Run 10 also has a record of the
+worst paths by group (`10 <10_worst_paths.rst>`_). Run 12 is the clean
+checkout's ``make signoff``, which built both revisions and signed both off;
+its ECO rounds are logged in `eco_rounds.rst <eco_rounds.rst>`_.
 
-``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` from a
-clean checkout (run 10, commit 5d4be91) and holds the figures that later
-whole runs are compared with.
+``signoff.csv`` holds the figures that later whole runs are compared with.
+The base's rows come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout (run 10, commit 5d4be91), and the ECO revision's from
+``make signoff ECO_SIGNOFF_FLAGS=--record`` (run 12, commit a01d525).

@@ -14,3 +14,19 @@ arcus_det,setup_slack_ns,0.029552
 arcus_det,synth_cells,44960
 arcus_det,timed_endpoints,38251
 arcus_det,wire_length_um,479274
+arcus_det_eco,bench_mac_util_pct,98.85
+arcus_det_eco,bench_nms_box_cycles,138
+arcus_det_eco,cell_area_um2,7658.67
+arcus_det_eco,core_area_um2,48212
+arcus_det_eco,die_area_um2,50166.9
+arcus_det_eco,eco_added_moved,0
+arcus_det_eco,excepted_endpoints,28
+arcus_det_eco,exceptions,6
+arcus_det_eco,hold_slack_ns,0.009123
+arcus_det_eco,max_delays_ns,5.44444
+arcus_det_eco,period_ns,0.888889
+arcus_det_eco,power_mw,77.2144
+arcus_det_eco,setup_slack_ns,0.017293
+arcus_det_eco,synth_cells,44960
+arcus_det_eco,timed_endpoints,38251
+arcus_det_eco,wire_length_um,479274
