@@ -123,7 +123,12 @@ against sign-off's slack, first on run 09's layout and then on both
 revisions of run 12. It changed no layout. Run 10 also has a record of the
 worst paths by group (`10 <10_worst_paths.rst>`_). Run 12 is the clean
 checkout's ``make signoff``, which built both revisions and signed both off;
-its ECO rounds are logged in `eco_rounds.rst <eco_rounds.rst>`_.
+its ECO rounds are logged in `eco_rounds.rst <eco_rounds.rst>`_. On the
+same build, ``signoff run --release`` passed for both revisions on commit
+4a652bf, release 1.0::
+
+    SIGNOFF PASS arcus_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``signoff.csv`` holds the figures that later whole runs are compared with.
 The base's rows come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean

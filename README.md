@@ -48,9 +48,11 @@ layout. The ECO column comes from run 12 (`make signoff` on a clean checkout of 
 Both revisions are signed off. Run 10 (base, commit 5d4be91) and run 12
 (both revisions from one `make signoff` on a clean checkout of commit
 a01d525) ended in SIGNOFF PASS for `arcus_det` and `arcus_det_eco`, and every
-own check passed. signoff/pending is empty. The release runs
-(`signoff run --release` at both revisions) have not been made on this
-commit yet.
+own check passed. signoff/pending is empty.
+
+**Release 1.0 is commit 4a652bf.** On it, `signoff run --release` passed for
+both revisions (SIGNOFF PASS `arcus_det`, 29 checks, and `arcus_det_eco`, 30
+checks, record included), on the build of run 12.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its ten cases; the whole RTL at 32 lanes (frozen at
