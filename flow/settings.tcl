@@ -66,9 +66,6 @@ set core_margin 2.16
 # The netlist's cell area with scan twins, grown for the clock tree and repair, plus the macros, must fill this share of the core.
 set growth_allowance 1.10
 set utilization_band {0.50 0.56}
-if {[info exists ::env(UTILIZATION_BAND)]} {
-  set utilization_band $::env(UTILIZATION_BAND)
-}
 set site_name asap7sc7p5t
 set macro_halo 2.16
 # Macros that stand back to back keep their obstructions apart by the wide-metal spacing of M1 to M4 (0.072 um).

@@ -43,11 +43,14 @@ fi
 netlist=build/flow/synth/arcus_det.v
 if [ -f $netlist ]; then
   echo "floorplan: running with a band of 30% to 40%"
-  mkdir -p "$work/flow/synth"
-  ln -s "$PWD/$netlist" "$work/flow/synth/arcus_det.v"
-  FLOW_DIR="$work/flow" UTILIZATION_BAND="0.30 0.40" openroad -exit -no_init flow/floorplan.tcl > "$work/log" 2>&1
+  # Run a copy of the flow whose settings hold the narrow band, so that the project's own settings stay as they are
+  mkdir -p "$work/root/build/flow/synth"
+  cp -r flow constraints "$work/root/"
+  sed -i 's/^set utilization_band .*/set utilization_band {0.30 0.40}/' "$work/root/flow/settings.tcl"
+  ln -s "$PWD/$netlist" "$work/root/build/flow/synth/arcus_det.v"
+  (cd "$work/root" && openroad -exit -no_init flow/floorplan.tcl) > "$work/log" 2>&1
   status=$?
-  if [ $status -ne 0 ] && grep -q "outside the band of 30% to 40%" "$work/log" && [ ! -f "$work/flow/floorplan/arcus_det.odb" ]; then
+  if [ $status -ne 0 ] && grep -q "outside the band of 30% to 40%" "$work/log" && [ ! -f "$work/root/build/flow/floorplan/arcus_det.odb" ]; then
     echo "utilization band: rejected as expected"
     grep "floorplan:" "$work/log" | tail -2
     passed=$((passed + 1))
