@@ -188,8 +188,9 @@ includes ``signoff/arcus_det_eco.limits.toml`` first, which sets the
 functional periods of ``core_clk`` (0.888889 ns) and ``lite_clk``
 (1.777778 ns), and then the base's limits unchanged, so that every other bar
 stays the same. Its ``func`` mode gives the SDC ``core_period`` as a mode
-variable, and its design file, ``design_eco.json``, gives the bench the same
-periods, so that the workload's power is taken at the ECO's rate. The configuration adds sign-off's frozen check against the base's
+variable, and its design file, ``build/eco/design.json``, which
+``scripts/eco_design.py`` writes from the base's with the ECO's clock
+periods, gives the bench the same periods, so that the workload's power is taken at the ECO's rate. The configuration adds sign-off's frozen check against the base's
 DEF (logic, ports, pins, pin order, outline, and the layers V7 to M9) and a
 goal of at most 1,528 cells added and moved. Its files follow the stage
 variable, ``final`` unless ``-D stage=round1`` or the like names a round.

@@ -86,10 +86,15 @@ $(ECO_FINAL)/arcus_det.gds: $(ECO_LAST)/arcus_det.gds
 eco-checks: $(ECO_FINAL)/arcus_det.gds
 	$(MAKE) -k check-layout CHECK_LAYOUT=$(ECO_FINAL)/arcus_det.def CHECKS_DIR=$(ECO)/h_checks
 
-eco: eco-round0 $(addprefix eco-,$(ECO_ROUNDS)) $(ECO_FINAL)/arcus_det.gds eco-checks
+# The bench runs at the ECO's periods, from the base's design file
+$(ECO)/design.json: design.json scripts/eco_design.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_design.py design.json $@
+
+eco: $(ECO)/design.json eco-round0 $(addprefix eco-,$(ECO_ROUNDS)) $(ECO_FINAL)/arcus_det.gds eco-checks
 
 # Sign-off of the final layout, or of a round with ECO_STAGE=round1, on the checks in ECO_SIGNOFF_ONLY
-eco-signoff: $(ECO)/$(ECO_STAGE)/arcus_det.gds
+eco-signoff: $(ECO)/$(ECO_STAGE)/arcus_det.gds $(ECO)/design.json
 	signoff run signoff/arcus_det_eco.toml -j 4 -D stage=$(ECO_STAGE) --only $(ECO_SIGNOFF_ONLY) --out $(ECO_SIGNOFF_OUT)
 
 # Equivalence of any two netlists, for the bad-input tests

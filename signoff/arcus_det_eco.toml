@@ -1,6 +1,6 @@
 include = ["signoff/arcus_det_eco.limits.toml", "signoff/arcus_det.limits.toml"]
 name = "arcus_det_eco"
-design = "design_eco.json"
+design = "build/eco/design.json"
 patience = 4
 related_clocks = [["core_clk", "lite_clk"]]
 
