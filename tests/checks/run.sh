@@ -30,39 +30,17 @@ edit() {
   python3 tests/checks/bad_inputs.py "$@" || { echo "run: FAIL could not make $3"; exit 1; }
 }
 
-# Run a make target and expect it to fail with the given line
+# Run a make target and expect it to fail, or to end either way, with the given line
+source tests/expect.sh
 expect_failure() {
   local name=$1 line=$2
   shift 2
-  echo "run: $name, expecting \"$line\""
-  make -s --no-print-directory CHECKS_DIR="$work/$name" "$@" > "$work/$name.log" 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -qF "$line" "$work/$name.log"; then
-    echo "run: $name rejected as expected"
-    grep -F "$line" "$work/$name.log" | head -3
-    passed=$((passed + 1))
-  else
-    echo "run: $name NOT rejected (exit $status)"
-    tail -20 "$work/$name.log"
-    failed=$((failed + 1))
-  fi
+  expect fail "$name" "$line" make -s --no-print-directory CHECKS_DIR="$work/$name" "$@"
 }
-
-# Run a make target and expect the given line, pass or fail
 expect_line() {
   local name=$1 line=$2
   shift 2
-  echo "run: $name, expecting \"$line\""
-  make -s --no-print-directory CHECKS_DIR="$work/$name" "$@" > "$work/$name.log" 2>&1
-  if grep -qF "$line" "$work/$name.log"; then
-    echo "run: $name as expected"
-    grep -F "$line" "$work/$name.log" | head -3
-    passed=$((passed + 1))
-  else
-    echo "run: $name NOT as expected"
-    tail -20 "$work/$name.log"
-    failed=$((failed + 1))
-  fi
+  expect any "$name" "$line" make -s --no-print-directory CHECKS_DIR="$work/$name" "$@"
 }
 
 # Instance count: 20,000 more buffers leave the band, 20,000 decap cells do not count

@@ -15,40 +15,13 @@ edit() {
   python3 tests/eco/bad_inputs.py "$@" || { echo "run: FAIL could not make $3"; exit 1; }
 }
 
-# Run a command and expect it to fail with the given line
+# Run a command and expect it to fail or pass with the given line
+source tests/expect.sh
 expect_failure() {
-  local name=$1 line=$2
-  shift 2
-  echo "run: $name, expecting \"$line\""
-  "$@" > "$work/$name.log" 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -qF "$line" "$work/$name.log"; then
-    echo "run: $name rejected as expected"
-    grep -F "$line" "$work/$name.log" | head -2
-    passed=$((passed + 1))
-  else
-    echo "run: $name NOT rejected (exit $status)"
-    tail -20 "$work/$name.log"
-    failed=$((failed + 1))
-  fi
+  expect fail "$@"
 }
-
-# Run a command and expect it to pass with the given line
 expect_pass() {
-  local name=$1 line=$2
-  shift 2
-  echo "run: $name, expecting \"$line\""
-  "$@" > "$work/$name.log" 2>&1
-  local status=$?
-  if [ $status -eq 0 ] && grep -qF "$line" "$work/$name.log"; then
-    echo "run: $name passed as expected"
-    grep -F "$line" "$work/$name.log" | head -2
-    passed=$((passed + 1))
-  else
-    echo "run: $name NOT passed (exit $status)"
-    tail -20 "$work/$name.log"
-    failed=$((failed + 1))
-  fi
+  expect pass "$@"
 }
 
 disturbance() {

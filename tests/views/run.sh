@@ -18,21 +18,11 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # Run a make target and expect it to fail with the given line
+source tests/expect.sh
 expect_failure() {
   local name=$1 line=$2
   shift 2
-  echo "run: $name, expecting \"$line\""
-  make -s --no-print-directory VIEWS_DIR="$views" "$@" > "$work/$name.log" 2>&1
-  local status=$?
-  if [ $status -ne 0 ] && grep -qF "$line" "$work/$name.log"; then
-    echo "run: $name rejected as expected"
-    grep -F "$line" "$work/$name.log" | head -3
-    passed=$((passed + 1))
-  else
-    echo "run: $name NOT rejected (exit $status)"
-    tail -20 "$work/$name.log"
-    failed=$((failed + 1))
-  fi
+  expect fail "$name" "$line" make -s --no-print-directory VIEWS_DIR="$views" "$@"
 }
 
 # Abstract: one pin taken out, and the supply pins under a blockage
