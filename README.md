@@ -54,6 +54,14 @@ own check passed. signoff/pending is empty.
 both revisions (SIGNOFF PASS `arcus_det`, 29 checks, and `arcus_det_eco`, 30
 checks, record included), on the build of run 12.
 
+Three later commits change no RTL, no constraint and nothing the layout builds: the
+floorplan's utilization band can no longer be overridden from the
+environment, the ECO's design file is now written by make from the base's
+(byte for byte the file that release 1.0 signed off with), and the bad-input
+tests share one step. The first of them edits the flow settings, which every
+stage's stamp reads, so the next build redoes the flow; no whole sign-off run
+was made after them. CI passed on commit 29e1ea0, the last of them.
+
 Closed: the specification, interface, review table and integration notes;
 the reference model and its ten cases; the whole RTL at 32 lanes (frozen at
 commit d00591a, see the specification's RTL freeze section); the testbench
