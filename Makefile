@@ -195,3 +195,4 @@ signoff: final picture-final eco views views-insertion eco-views
 	exit $$status
 
 include eco/eco.mk
+include eco/r11.mk

@@ -342,6 +342,12 @@ read or write of an address outside the map returns SLVERR, with read data 0.
        compare passes with the store full and the second box already waiting
        when the first pass wrote its outcome, last completed frame. A pass
        repeated after a FIFO wait and a marker's pass start no counted interval
+   * - 0x0040
+     - OVERFLOW_COUNT
+     - RO
+     - 0
+     - 17:0 boxes lost to a full candidate store (rule 6 of suppression) in
+       the last completed frame. Revision 1.1 on; see Overflow count
    * - 0x0100 + 16 L + 4 k
      - DESC L word k
      - RW, C
@@ -372,6 +378,58 @@ a slice reads word ``a`` of the weight memory and returns that slice.
 When the hardware sets a sticky ``STATUS`` bit in the same cycle as a write
 clears it, the bit stays set. A write to ``CTRL`` takes effect at once, and a
 read that follows a write returns the written value.
+
+Overflow count
+~~~~~~~~~~~~~~
+
+``OVERFLOW_COUNT`` exists from revision 1.1. In revision 1.0 the address
+0x0040 lies outside the map, so a read returns SLVERR with data 0; software
+can tell the revisions apart by that read.
+
+It counts rule-6 outcomes of suppression: each box that meets a full store
+with no overlapping held box, and either evicts the weakest held box or is
+dropped, counts once. A box that is dropped or placed by rules 3 to 5 does
+not count, and neither does a box that waits for room in the output FIFO
+before its outcome. ``STATUS.OVERFLOW`` is set in a frame exactly when the
+count of that frame is above zero.
+
+The count has 18 bits and cannot wrap. A frame is at most 320 by 192 pixels,
+and the head, at most three anchors at every pixel when no layer pools, gives
+at most 320 x 192 x 3 = 184,320 boxes. The first 256 boxes of a frame find
+room in the store, so at most 184,064 outcomes can follow rule 6, below
+2^18 = 262,144. Bits 31:18 read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect on ``OVERFLOW_COUNT``
+   * - Frame completes
+     - Takes the number of rule-6 outcomes since the last update, on the same
+       ``clk`` edge as ``BOX_COUNT``, ``FRAME_COUNT``, the ``PERF`` registers
+       and ``STATUS.FRAME_DONE``: the second rising ``clk`` edge after the
+       edge at which the trailer beat is taken. A new frame's pixels are
+       accepted only after the trailer, so the outcomes since the last update
+       are exactly those of the frame that ended
+   * - Frame without a rule-6 outcome
+     - 0 at its end, whatever earlier frames counted
+   * - Read in the cycle of the update
+     - A read whose data the core samples on the update edge returns the
+       previous frame's count; a read sampled after it returns the new one. All
+       18 bits are sampled on one edge, so a read never mixes two frames, and
+       a read after ``STATUS.FRAME_DONE`` or the interrupt is seen returns the
+       count of that frame together with its ``BOX_COUNT``
+   * - ``rst_n`` low
+     - Clears the register and the count of the frame in progress to 0. The
+       first read after the reset, however early, returns 0, and so does every
+       read until a frame completes. Outcomes before the reset are lost
+   * - ``lite_rst_n`` low alone
+     - No effect: the register keeps its value and the count of the frame in
+       progress goes on, so the frame that ends after it reports all its
+       outcomes. The first read after the lite reset returns the value held
+   * - Write to 0x0040
+     - OKAY, changes nothing (a read-only register)
 
 AXI4-Lite behaviour
 -------------------
