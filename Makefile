@@ -54,6 +54,14 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 endef
 FORCE:
 
+# The same in another folder, for steps that run once for each revision
+define content_stamp_in
+$(1)/$(2).sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(2): inputs changed"; fi
+endef
+
 $(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(SETTINGS) flow/floorplan.tcl))
 $(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl flow/grid.tcl))
@@ -173,18 +181,18 @@ clean-flow:
 include flow/views.mk
 
 # Continuous integration: the model, the bench with mutants, the flow through placement and the own checks
-.PHONY: ci signoff
+.PHONY: ci signoff signoff-1.0
 ci:
 	bash scripts/ci.sh
 
-# Both revisions to GDS with their views, both whole sign-off runs side by side, then the own checks
+# Release 1.0: both revisions to GDS with their views, both whole sign-off runs side by side, then the own checks.
 # Run the own checks even when sign-off fails, and fail if either did. SIGNOFF_FLAGS=--release applies the
 # release bars, and --record writes runs/signoff.csv, one revision at a time (BASE_ or ECO_SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?=
 BASE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_DIR := $(BUILD)/signoff
-signoff: final picture-final eco views views-insertion eco-views
+signoff-1.0: final picture-final eco views views-insertion eco-views
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run signoff/arcus_det.toml -j 4 $(BASE_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det > $(SIGNOFF_DIR)/arcus_det.log 2>&1 & base=$$!; \
@@ -192,6 +200,21 @@ signoff: final picture-final eco views views-insertion eco-views
 	wait $$base || status=1; wait $$eco || status=1; \
 	cat $(SIGNOFF_DIR)/arcus_det.log $(SIGNOFF_DIR)/arcus_det_eco.log; \
 	$(MAKE) -k checks eco-checks views-check eco-views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det || status=1; \
+	exit $$status
+
+# Release 1.1: the functional ECO on the 1.0 base and the timing ECO on its result, with their proofs, checks and
+# views, both whole sign-off runs side by side, then the own checks and the views' read-back. R11_ and
+# R11_ECO_SIGNOFF_FLAGS pass flags to one revision alone.
+R11_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+R11_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views
+	@mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/arcus_det_r11.toml -j 4 $(R11_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_r11 > $(SIGNOFF_DIR)/arcus_det_r11.log 2>&1 & base=$$!; \
+	signoff run signoff/arcus_det_eco_r11.toml -j 4 $(R11_ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_eco_r11 > $(SIGNOFF_DIR)/arcus_det_eco_r11.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_DIR)/arcus_det_r11.log $(SIGNOFF_DIR)/arcus_det_eco_r11.log; \
+	$(MAKE) -k r11-checks r11-views-check r11-eco-views-check || status=1; \
 	exit $$status
 
 include eco/eco.mk

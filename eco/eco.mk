@@ -2,7 +2,11 @@
 
 include tools/eco.mk
 
-ECO := $(BUILD)/eco
+# The start, its design file and the folder are the 1.0 base's unless a revision's make call sets them
+ECO ?= $(BUILD)/eco
+ECO_SOURCE ?= $(FLOW)/final
+ECO_DESIGN_SOURCE ?= design.json
+ECO_STAMPS := $(ECO)/stamps
 ECO_BASE := $(ECO)/base
 ECO_ROUNDS := round1 round2
 ECO_STARTS := base $(ECO_ROUNDS)
@@ -20,19 +24,19 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_try
 eco-base: $(ECO_BASE)/arcus_det.gds
 eco-round0: $(ECO)/round0/round.log
 
-# Redo a step only when the content of its inputs changes, as the flow's stages do
-$(eval $(call content_stamp,eco_base,$(FINAL_DEF)))
-$(eval $(call content_stamp,eco_round0,$(ECO_BASE)/arcus_det.def eco/round0.tcl $(ECO_TCL)))
+# Redo a step or a check only when the content of its inputs changes, as the flow's stages do
+$(eval $(call content_stamp_in,$(ECO_STAMPS),base,$(ECO_SOURCE)/arcus_det.def $(ECO_SOURCE)/arcus_det.gds))
+$(eval $(call content_stamp_in,$(ECO_STAMPS),round0,$(ECO_BASE)/arcus_det.def eco/round0.tcl $(ECO_TCL)))
 $(ECO_BASE)/arcus_det.def: $(ECO_BASE)/arcus_det.gds ;
 
-# Start from the flow's final layout, copied as it stands
-$(ECO_BASE)/arcus_det.gds: $(STAMPS)/eco_base.sha256 | $(FINAL_GDS)
+# Start from the final layout, copied as it stands
+$(ECO_BASE)/arcus_det.gds: $(ECO_STAMPS)/base.sha256
 	@mkdir -p $(@D)
-	cp $(addprefix $(FLOW)/final/arcus_det.,odb def v) $(@D)/
-	cp $(FINAL_GDS) $@
+	cp $(addprefix $(ECO_SOURCE)/arcus_det.,odb def v) $(@D)/
+	cp $(ECO_SOURCE)/arcus_det.gds $@
 
 # Round 0: the base timed at the ECO period
-$(ECO)/round0/round.log: $(STAMPS)/eco_round0.sha256
+$(ECO)/round0/round.log: $(ECO_STAMPS)/round0.sha256
 	@mkdir -p $(@D)
 	ECO_DIR=$(ECO) $(LAYOUT_RUN) eco/round0.tcl > $(@D)/run.log 2>&1 || (tail -20 $(@D)/run.log; exit 1)
 	mv $(@D)/run.log $@
@@ -44,9 +48,14 @@ define eco_round
 eco-$(1): $(ECO)/$(1)/arcus_det.gds $(ECO)/$(1)/equiv/pass $(ECO)/$(1)/disturbance.log $(ECO)/$(1)/frozen.log
 
 $(ECO)/$(1)/arcus_det.def: $(ECO)/$(1)/arcus_det.gds ;
-$(eval $(call content_stamp,eco_$(1),$(ECO)/$(2)/arcus_det.def eco/$(1).tcl $(ECO_TCL) flow/merge_gds.py))
+$(eval $(call content_stamp_in,$(ECO_STAMPS),$(1),$(ECO)/$(2)/arcus_det.def eco/$(1).tcl $(ECO_TCL) flow/merge_gds.py))
+$(eval $(call content_stamp_in,$(ECO_STAMPS),$(1)_equiv,$(ECO)/$(1)/arcus_det.v $(ECO_BASE)/arcus_det.v tools/eco_equiv.yaml.in tools/eco.mk))
+$(eval $(call content_stamp_in,$(ECO_STAMPS),$(1)_checks,$(ECO)/$(1)/arcus_det.def $(ECO_BASE)/arcus_det.def $(ECO_CHECKS)))
+$(ECO)/$(1)/arcus_det.v: $(ECO)/$(1)/arcus_det.gds ;
+$(ECO)/$(1)/equiv/pass: $(ECO_STAMPS)/$(1)_equiv.sha256
+$(ECO)/$(1)/disturbance.log $(ECO)/$(1)/frozen.log: $(ECO_STAMPS)/$(1)_checks.sha256
 
-$(ECO)/$(1)/arcus_det.gds: $(STAMPS)/eco_$(1).sha256 \
+$(ECO)/$(1)/arcus_det.gds: $(ECO_STAMPS)/$(1).sha256 \
   $(if $(filter base,$(2)),,$(addprefix $(ECO)/$(2)/,equiv/pass disturbance.log frozen.log))
 	@mkdir -p $$(@D)
 	ECO_DIR=$(ECO) ECO_START=$(ECO)/$(2)/arcus_det.odb ECO_ROUND=$(1) $(LAYOUT_RUN) eco/$(1).tcl > $$(@D)/round.log 2>&1 \
@@ -62,17 +71,17 @@ $(foreach index,$(shell seq $(words $(ECO_ROUNDS))),$(eval $(call eco_round,$(wo
 $(ECO)/%/equiv/pass: ECO_GOLDEN = $(ECO_BASE)/arcus_det.v
 $(ECO)/%/equiv/pass: ECO_CANDIDATE = $(ECO)/$*/arcus_det.v
 $(ECO)/%/equiv/pass: ECO_EQUIV_DIR = $(ECO)/$*/equiv
-$(ECO)/%/equiv/pass: $(ECO)/%/arcus_det.gds $(ECO_BASE)/arcus_det.gds tools/eco_equiv.yaml.in tools/eco.mk
+$(ECO)/%/equiv/pass:
 	$(ECO_EQUIV_RUN)
 	touch $@
 
 # Instances added, removed, moved and resized since the base
-$(ECO)/%/disturbance.log: $(ECO)/%/arcus_det.gds $(ECO_CHECKS)
+$(ECO)/%/disturbance.log:
 	python3 scripts/check_disturbance.py $(ECO_BASE)/arcus_det.def $(@D)/arcus_det.def > $@.new; \
 	status=$$?; grep -v ": base" $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # Clock trunks, macros and the grid below M8 as in the base
-$(ECO)/%/frozen.log: $(ECO)/%/arcus_det.gds $(ECO_CHECKS)
+$(ECO)/%/frozen.log:
 	python3 scripts/check_eco_frozen.py $(ECO_BASE)/arcus_det.def $(@D)/arcus_det.def --macros $(MACROS) > $@.new; \
 	status=$$?; grep -v ": base" $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
@@ -87,9 +96,9 @@ eco-checks: $(ECO_FINAL)/arcus_det.gds
 	$(MAKE) -k check-layout CHECK_LAYOUT=$(ECO_FINAL)/arcus_det.def CHECKS_DIR=$(ECO)/h_checks
 
 # The bench runs at the ECO's periods, from the base's design file
-$(ECO)/design.json: design.json scripts/eco_design.py
+$(ECO)/design.json: $(ECO_DESIGN_SOURCE) scripts/eco_design.py
 	@mkdir -p $(@D)
-	python3 scripts/eco_design.py design.json $@
+	python3 scripts/eco_design.py $(ECO_DESIGN_SOURCE) $@
 
 eco: $(ECO)/design.json eco-round0 $(addprefix eco-,$(ECO_ROUNDS)) $(ECO_FINAL)/arcus_det.gds eco-checks
 

@@ -29,3 +29,47 @@ $(R11_NETLIST): $(STAMPS)/r11_synth.sha256
 	rm -rf $(@D)/stages
 	$(SYNTH_RUN) $(@D) $(FUNC_SDC) $(R11_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+# Functional ECO on a copy of the routed 1.0 base
+-include eco/r11/functional.mk
+
+# Timing ECO of revision 1.1: the rounds of 1.0's timing ECO, run on the 1.1 base
+R11_ECO := $(R11)/eco
+R11_ECO_ARGS := ECO=$(R11_ECO) ECO_SOURCE=$(R11)/final ECO_DESIGN_SOURCE=$(R11)/design.json
+R11_VIEWS := VIEWS_DB=$(R11)/final/arcus_det.odb VIEWS_DIR=$(R11)/views VIEWS_PERIOD=925.926
+R11_ECO_VIEWS := VIEWS_DB=$(R11_ECO)/final/arcus_det.odb VIEWS_DIR=$(R11_ECO)/views VIEWS_PERIOD=888.889
+R11_CHECKS := CHECK_LAYOUT=$(R11)/final/arcus_det.def CHECK_NETLIST=$(R11)/final/arcus_det.v CHECKS_DIR=$(R11)/h_checks \
+  RESET_X_TB=$(R11_SRC)/tb/reset_x/reset_x_tb.sv RESET_X_FILES="$(R11_RTL) $(sort $(wildcard tb/models/*.sv))"
+
+.PHONY: r11-eco r11-views r11-eco-views r11-checks r11-views-check r11-eco-views-check r11-picture
+
+r11-eco: r11-final r11-src
+	$(MAKE) eco $(R11_ECO_ARGS)
+
+# Hand-off views of both 1.1 revisions, and their read-back against each one's sign-off run
+r11-views: r11-final
+	$(MAKE) views views-insertion $(R11_VIEWS)
+
+r11-eco-views: r11-eco
+	$(MAKE) views views-insertion $(R11_ECO_VIEWS)
+
+r11-views-check: r11-final
+	$(MAKE) views-check $(R11_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_r11.toml VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det_r11
+
+r11-eco-views-check: r11-eco
+	$(MAKE) views-check $(R11_ECO_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_eco_r11.toml \
+	  VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det_eco_r11
+
+# Own checks of the 1.1 base: layout, scan shift through the new flops, four-state reset of the patched RTL and netlist
+r11-checks: r11-final r11-src
+	$(MAKE) -k checks $(R11_CHECKS)
+
+# Picture of the 1.1 base
+r11-picture: r11-final
+	@mkdir -p $(R11)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11)/final/arcus_det.def PICTURE_PNG=$(R11)/picture/arcus_det.png \
+	  openroad -exit flow/picture.tcl > $(R11)/picture/picture.log 2>&1 || (tail $(R11)/picture/picture.log; exit 1)
+
+# Proof and disturbance checks of the functional ECO
+.PHONY: r11-proofs
+r11-proofs: r11-equiv r11-disturbance r11-frozen

@@ -5,6 +5,7 @@ CHECK_LAYOUT ?= $(FLOW)/final/arcus_det.def
 CHECK_SPEF ?=
 CHECK_NETLIST ?= $(FLOW)/final/arcus_det.v
 RESET_X_FILES ?= $(RTL) $(sort $(wildcard tb/models/*.sv))
+RESET_X_TB ?= tb/reset_x/reset_x_tb.sv
 LAYOUT_CHECKS := check-instances check-clock-tree check-vt-share check-utilization check-layers
 
 .PHONY: checks check-layout $(LAYOUT_CHECKS) check-scan-shift check-reset-x check-reset-x-rtl check-reset-x-netlist check-tests
@@ -37,7 +38,7 @@ check-reset-x-rtl:
 	@mkdir -p $(CHECKS_DIR)/reset_x
 	@echo "$@: RTL"
 	@printf '%s\n' $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x/rtl.f
-	@$(call SIM_RUN,$(CHECKS_DIR)/reset_x/rtl.f,reset_x_tb,tb/reset_x/reset_x_tb.sv) > $(CHECKS_DIR)/reset_x/rtl.log 2>&1; \
+	@$(call SIM_RUN,$(CHECKS_DIR)/reset_x/rtl.f,reset_x_tb,$(RESET_X_TB)) > $(CHECKS_DIR)/reset_x/rtl.log 2>&1; \
 	status=$$?; grep "^reset_x:" $(CHECKS_DIR)/reset_x/rtl.log; \
 	[ $$status -eq 0 ] && grep -q "RESULT PASS" $(CHECKS_DIR)/reset_x/rtl.log
 
@@ -45,7 +46,7 @@ check-reset-x-netlist:
 	@mkdir -p $(CHECKS_DIR)/reset_x/netlist
 	@echo "$@: $(CHECK_NETLIST)"
 	@python3 scripts/scan_shift_sim.py --files-only $(CHECK_NETLIST) $(CHECKS_DIR)/reset_x/netlist
-	@$(call SIM_NETLIST_RUN,$(CHECKS_DIR)/reset_x/netlist/netlist.f,reset_x_tb,tb/reset_x/reset_x_tb.sv) > $(CHECKS_DIR)/reset_x/netlist.log 2>&1; \
+	@$(call SIM_NETLIST_RUN,$(CHECKS_DIR)/reset_x/netlist/netlist.f,reset_x_tb,$(RESET_X_TB)) > $(CHECKS_DIR)/reset_x/netlist.log 2>&1; \
 	status=$$?; grep "^reset_x:" $(CHECKS_DIR)/reset_x/netlist.log; \
 	[ $$status -eq 0 ] && grep -q "RESULT PASS" $(CHECKS_DIR)/reset_x/netlist.log
 

@@ -1,0 +1,77 @@
+include = "signoff/arcus_det.limits.toml"
+name = "arcus_det_r11"
+design = "build/r11/design.json"
+patience = 4
+related_clocks = [["core_clk", "lite_clk"]]
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/r11/synth/arcus_det.v"
+def = "build/r11/$stage/arcus_det.def"
+gds = "build/r11/$stage/arcus_det.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/arcus_det_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arcus_det_shift.sdc"]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_lite_in", "scan_lite_out"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "pix_tdata[24]", "pix_tdata[25]", "pix_tdata[26]", "pix_tdata[27]", "pix_tdata[28]", "pix_tdata[29]", "pix_tdata[30]", "pix_tdata[31]"]
+reason = "the interface ignores the byte offset of a register address and the top byte of a pixel beat"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/r11/src/tb/models/arcus_fakeram_model.sv", "build/r11/src/tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_lite_in", "scan_lite_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins are plain scan-controlled inputs in shift"
+
+[frozen]
+start = "build/r11/base/arcus_det.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a functional ECO on the routed 1.0 base adds its logic in free sites and routes it below M8, so the outline, the pins and the supply layers stay as they are"
+
+[[goal]]
+figure = "eco_added_moved"
+value = "cells_added + cells_moved"
+max = 600
+
+[power]
+workload = "test=workload"
