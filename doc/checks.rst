@@ -191,8 +191,9 @@ check to fail on its edit with the given line.
    * - ``check-clock-tree``
      - On a routed layout, one leaf net of the tree twenty times heavier in the
        extracted SPEF. Before routing, one flop clocked straight from the port.
-       Also a SPEF without the clock nets (``tests/checks/no_clock_nets.spef``)
-       and a SPEF that is missing
+       Also a SPEF without the clock nets
+       (``tests/cases/inputs/checks/no_clock_nets.spef``) and a SPEF that is
+       missing
    * - ``check-layers``
      - A wire of ``det_tvalid`` on M8, and a ``VDD`` pin shape on M8
    * - ``check-scan-shift``

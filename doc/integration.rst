@@ -253,6 +253,113 @@ and times the written netlist, parasitics and constraints in a fresh timer
 session. On the base layout this reproduced sign-off's worst setup and hold
 slack within 1 ps (run 11).
 
+Shift mode in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~
+
+When you time ``arcus_det_shift.sdc`` in OpenSTA with the kit's own Liberty
+files, 3,408 endpoints have no check. They are the D and SI pins of the
+registers behind the two clock gates, ``u_engine.u_array_gate.u_icg`` and
+``u_post.u_suppress_gate.u_icg``, the inputs of the SRAMs behind the second
+gate, and the register inputs that only those registers feed. The functional
+mode has no endpoint without a check. You see the count in the warning of
+``check_setup``, and the list with ``-verbose``::
+
+    check_setup -verbose -unconstrained_endpoints
+
+The shift constraints hold ``test_mode`` at 1, and with it the SE pin of both
+gates. In the kit's model of ``ICGx2_ASAP7_75t_L``, only the arc from CLK to
+GCLK without a ``when`` condition carries the rising edge. The two arcs with
+a condition carry the falling edge alone. Once a constant makes one of those
+conditions true, OpenSTA takes that arc instead of the unconditional one, so
+no rising edge reaches GCLK and the registers behind the gate have no clock.
+``report_edges -from [get_pins u_engine.u_array_gate.u_icg/CLK]`` shows the
+unconditional arc as disabled by constant. Sign-off and the layout tool time
+these registers, and sign-off's shift figures include them.
+
+To time them in OpenSTA, read a copy of the kit's SEQ LVT Liberty of the
+corner, for example ``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib``, in place of
+the kit's file. In the copy, delete the timing groups of pin GCLK of the ICG
+cells that carry a ``when`` condition, and keep the one without. That arc
+holds the same delays as the conditional arc of an open gate, so no delay
+changes, and the SE pin stays at 1 as the constraints set it. A quicker way
+is to add one line after the constraints, which OpenSTA accepts with
+warning 1521 for each pin::
+
+    set_case_analysis 0 [get_pins {u_engine.u_array_gate.u_icg/SE u_post.u_suppress_gate.u_icg/SE}]
+
+The table gives the shift mode of the base layout in OpenSTA 3.1.0, on the
+netlist, parasitics and shift constraints of the views.
+
+.. list-table:: Shift mode in OpenSTA, base layout, ps
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Clock gate model
+     - Endpoints without a check
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - Kit's Liberty
+     - 3,408
+     - 4858.926
+     - 32.420
+     - 12.868
+   * - Copy without the conditional GCLK arcs
+     - 0
+     - 4858.926
+     - 30.968
+     - 12.868
+   * - Kit's Liberty, SE of both gates set to 0
+     - 0 (SS)
+     - 4858.926
+     - 30.968
+     - not run
+
+With the gated registers timed, the worst hold at SS starts at a register
+behind ``u_engine.u_array_gate.u_icg``, and OpenSTA agrees with the layout
+tool's 31.0 ps within 0.1 ps.
+
+Timing models and the timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout tool's timer writes the Liberty models, and it reads worst setup
+slightly below OpenSTA on the same netlist, parasitics and constraints. On an
+earlier base layout the difference was 2.1 ps (33.8 against 35.9 ps at SS,
+run 11). On the current base layout it is 0.32 ps, as the table shows, and
+the port drivers play no part in it.
+
+.. list-table:: Worst setup at SS on the views' data, ps
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Timer
+     - Functional constraints
+     - Model constraints, without port drivers
+   * - OpenSTA 3.1.0
+     - 29.552
+     - 29.552
+   * - Layout tool, as ``flow/views_liberty.tcl`` reads the layout
+     - 29.228
+     - 29.228
+
+Both timers take the same worst path, from
+``u_engine.u_requant.params[201]`` to
+``u_engine.u_requant.g_channel[6].product_low[18]``. Nearly all of the
+difference lies in one stage, the rising arc from B3 to Y of ``_066909_``
+(``OA33x2_ASAP7_75t_L``), which drives 12.1 fF. OpenSTA gives it 65.210 ps
+in the path and the layout tool 65.508 ps. Yet ``report_dcalc`` of that arc
+gives the same effective load, 11.675 fF, and the same table delay, 62.106
+ps, in both timers, and 62.106 ps with the 5% late derate is OpenSTA's
+figure. The extra 0.30 ps in the layout tool's path therefore comes neither
+from the parasitics nor from the library table, and its cause is not known.
+Every other stage differs by 0.02 ps or less, and together they add 0.03
+ps. The clock port's delay is split differently between its driver and its
+wire, which leaves the arrival at the first clock buffer the same. The models are therefore pessimistic by
+a fraction of a picosecond on this layout, and you may use them as they are.
+You can print the stage in either timer with::
+
+    report_dcalc -from [get_pins _066909_/B3] -to [get_pins _066909_/Y] -max -digits 3
+
 The SRAMs have typical timing views only, which the flow uses at every
 corner with a 10% derate. Every figure that runs through an SRAM (slack on
 SRAM read and write paths, the models' arcs that pass through one, power and

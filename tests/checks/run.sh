@@ -74,7 +74,7 @@ else
 fi
 
 # Clock tree: parasitics without the clock nets, and a parasitics file that is missing
-expect_failure clock_tree_bare_spef "network have no parasitics" check-clock-tree CHECK_LAYOUT="$layout" CHECK_SPEF=tests/checks/no_clock_nets.spef
+expect_failure clock_tree_bare_spef "network have no parasitics" check-clock-tree CHECK_LAYOUT="$layout" CHECK_SPEF=tests/cases/inputs/checks/no_clock_nets.spef
 expect_failure clock_tree_no_spef "check_clock_tree: FAIL cannot measure" check-clock-tree CHECK_LAYOUT="$layout" CHECK_SPEF="$work/missing.spef"
 
 # Layers: a signal wire on M8, and a supply pin on M8

@@ -37,7 +37,7 @@ equivalence() {
 }
 
 # Small layout: one added buffer is over 3% of its eight instances, Vt swaps in place are not counted
-small=tests/eco/small.def
+small=tests/cases/inputs/eco/small.def
 edit add_buffers $small "$work/small_added.def"
 expect_failure disturbance_small_added "check_disturbance: FAIL disturbance 1 of 8" disturbance $small "$work/small_added.def"
 edit faster_vt $small "$work/small_faster_vt.def"
@@ -55,7 +55,7 @@ edit drop_strap $small "$work/small_strap.def"
 expect_failure frozen_small_strap "check_eco_frozen: FAIL grid below M8" frozen $small "$work/small_strap.def"
 
 # Small netlist: a NAND turned into an AND is not equivalent, Vt swaps are
-golden=tests/eco/small.v
+golden=tests/cases/inputs/eco/small.v
 edit swap_gate $golden "$work/small_swapped.v"
 expect_failure equivalence_small_gate "equivalence: exit 1" equivalence $golden "$work/small_swapped.v" small_gate
 edit faster_vt_netlist $golden "$work/small_faster_vt.v"

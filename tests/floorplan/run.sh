@@ -24,7 +24,7 @@ expect_failure() {
 }
 
 # Tiny layout of the macros alone
-expect_failure "tiny macro layout" tests/floorplan/bad_orientation.def "FAIL w1 is R180, R0 or MY"
+expect_failure "tiny macro layout" tests/cases/inputs/floorplan/bad_orientation.def "FAIL w1 is R180, R0 or MY"
 
 # The placed layout with one weight bank turned over, where one is there
 placed=build/flow/place/arcus_det.def
