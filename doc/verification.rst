@@ -408,3 +408,162 @@ The bench does not show them, for the reason given with each:
 - The scan shift simulation runs without delays, so scan capture and shift
   timing rest on sign-off's shift-mode timing alone, and the SRAM chip enable
   during shift is not checked by simulation.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds ``OVERFLOW_COUNT`` at 0x0040. Its model, cases and bench
+are patches in ``eco/r11/``, which ``make r11-src`` applies to a copy in
+``build/r11/src``. The patched generator writes a fifth file into each case
+folder, ``overflow.hex``: one line of 8 digits for each frame with its number
+of rule-6 outcomes, then ``FFFFFFFF``. The four files of 1.0 are unchanged.
+The stress case has 252 outcomes in its one frame (174 evictions and 78
+drops). A new case, overflow, has four frames of 64x20 pixels for the head
+alone, with single-pixel boxes that never overlap or fall due, so that every
+box after the 256th meets a full store. Its counts are 0x2AB, 0x155, 0x400
+and 0, which set and clear each of bits 0 to 10 and end on a frame without
+outcomes. Every other frame has none, the dense case's two frames included.
+The ``stress`` run runs the overflow case after the stress case, with
+``det_tready`` high.
+
+The patched bench reads its cases from ``build/r11/src/tests/cases`` unless
+``+cases=`` names another folder, so you run it from the project root. It
+fails when a case has no ``overflow.hex``, when a count needs more than 18
+bits, or when the counts and the ``STATUS.OVERFLOW`` bit of ``meta.hex``
+disagree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Check
+     - Runs
+     - Expected
+   * - After each frame
+     - All but ``registers`` and ``lite_pulse``
+     - ``OVERFLOW_COUNT`` equals the frame's line of ``overflow.hex``, and
+       ``BOX_COUNT`` read after it equals the frame's detections. A first read
+       taken within 16 ``clk`` cycles of the trailer may return the previous
+       frame's count, and is then repeated
+   * - Around the update
+     - ``stress`` (both cases), and the stress frames of ``core_reset``
+     - Where a frame's count differs from the one before, reads run back to
+       back from its last pixel until the new count appears. Each returns
+       the previous count or the new one. A response that arrives before the
+       trailer is taken may not carry the new count, and a read taken more
+       than 16 cycles after the trailer may not carry the previous one
+   * - After the last frame
+     - All runs with a case
+     - The last frame's count. A write of ``FFFFFFFF`` answers OKAY and the
+       count reads unchanged, which means something in ``stress``, where it
+       is 252
+   * - Core reset
+     - ``core_reset``
+     - After the reset_traffic part, the stress frame leaves 252 in the
+       register. Its pixels are then fed again with ``det_tready`` low, and
+       once ``STATUS.OVERFLOW`` shows an outcome of that frame, ``rst_n``
+       falls for 40 cycles. A read offered in the reset is taken within 8
+       ``lite_clk`` cycles after its end and returns 0, every register reads
+       its reset value, and the stress case run again on the kept memories
+       reports 252, not 252 plus the outcomes of the cut frame
+   * - Lite reset
+     - ``lite_reset``
+     - The same replay with ``det_tready`` high and ``lite_rst_n`` low for 10
+       ``lite_clk`` cycles after the first outcome. A read in the first cycle
+       after the release returns 252. The replayed frame ends with
+       ``FRAME_COUNT`` 2 and ``OVERFLOW_COUNT`` 252, so no outcome was lost.
+       A third frame of zero pixels, which gives the stress program no box,
+       ends with ``OVERFLOW_COUNT`` and ``BOX_COUNT`` at 0
+   * - First read after both resets
+     - ``core_reset``, ``lite_reset``
+     - Before each stress frame, a read offered right after the release
+       returns 0 within 8 ``lite_clk`` cycles
+   * - Decode
+     - ``registers``, and the reset values in ``core_reset``
+     - Reset value 0. A write answers OKAY and changes nothing, also while
+       ``BUSY`` is high, and a write with partial strobes answers SLVERR.
+       Address 0x0043 reads the register. Addresses 0x0044 and 0x0048 answer
+       SLVERR, and 0x0040 has left the bench's list of unmapped addresses
+   * - Four-state reset
+     - ``tb/reset_x``
+     - The read of 0x0040 after the resets returns 0 with no unknown bit
+
+A replayed frame is checked by the detection count of its trailer, not as a
+set, and the pixel source does not check that its pixels wait for the trailer.
+The model's self-test checks the count on its own: rules 1 to 5 count nothing,
+each eviction and drop by rule 6 counts once, and a frame of 320 boxes gives
+64 while the next frame of 80 gives 0.
+
+Results on the 1.1 sources, from ``signoff run signoff/arcus_det_r11.toml``
+with ``--only`` each check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - ``design``, ``bench``
+     - Pass: all twelve runs, 14.2 s of simulation together (7.3 s in
+       1.0). The 1.0 configuration's bench also passes unchanged
+   * - ``coverage``
+     - Pass: lines 99.39% (1,313 of 1,321), branches 98.65% (586 of 594).
+       Every new line and branch is reached
+   * - ``mutants``
+     - Pass: 27 of 30 caught over all modules and 19 of 20 in control
+       logic. The survivors are the four listed under Mutants. No mutant of
+       this draw falls in the new logic, so the faults below stand in for it
+
+Each new check was shown to fail on a copy of the 1.1 sources with the count
+broken in one way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Fault
+     - Run
+     - Failure
+   * - Count one too high at the update
+     - ``stress``, ``workload``
+     - ``OVERFLOW_COUNT`` 253 after the stress frame, 1 after the workload
+       frame
+   * - Register follows the running count
+     - ``stress``
+     - The new count read before the trailer was taken
+   * - Register not cleared by ``rst_n``
+     - ``core_reset``
+     - 252 read in the first cycle after the core reset
+   * - Running count not cleared by ``rst_n``
+     - ``core_reset``
+     - 253 after the stress frame that follows the reset
+   * - Register cleared by ``lite_rst_n``
+     - ``lite_reset``
+     - 0 read in the first cycle after the lite reset
+   * - Running count cleared by ``lite_rst_n``
+     - ``lite_reset``
+     - 251 after the replayed frame
+   * - Write to 0x0040 refused
+     - ``registers``
+     - SLVERR for the write
+   * - 0x0044 decoded as 0x0040
+     - ``registers``
+     - OKAY for the read of 0x0044
+   * - Register without a reset
+     - ``tb/reset_x``
+     - Unknown bits in the read of 0x0040
+   * - ``overflow.hex`` missing, or one count wrong
+     - ``stress``
+     - Missing case file, or the count differs from the case
+
+These are the weaknesses of the 1.1 checks:
+
+- Bits 11 to 17 of the count are never seen at 1, since a frame short
+  enough for the bench gives at most 1,024 outcomes. A bit stuck at 0 there
+  passes every run, and the limit of 18 bits is checked by reasoning alone.
+- The ``lite_pulse`` run checks the count after its last frame only.
+- The ports do not show the edge on which a read is sampled, so the bench
+  can only bound it. In ``core_reset`` one read taken just after a trailer
+  returned the previous count, as the update rule allows.
+- No make target runs the patched four-state reset bench: the own checks run
+  ``tb/reset_x/reset_x_tb.sv`` of 1.0.

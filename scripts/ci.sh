@@ -31,8 +31,16 @@ step() {
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check
 step function signoff run signoff/arcus_det.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/arcus_det.ci
+
+# Revision 1.1's sources, then its function checks beside the flow
+step r11_sources make r11-src
+signoff run signoff/arcus_det_r11.toml -j 4 --only design,bench,coverage,mutants --out build/signoff/arcus_det_r11.ci \
+  > build/ci/function_r11.run.log 2>&1 &
+r11_function=$!
 step flow make ci-flow
 step checks make check-tests
+step function_r11 wait "$r11_function"
+tail -n 12 build/ci/function_r11.run.log
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
