@@ -64,6 +64,51 @@ def check_clock(base, eco, base_nets, eco_nets, check):
     check(not rerouted, f"clock trunk nets keep their wires ({len(rerouted)} differ{examples(rerouted)})")
 
 
+def check_new_sinks(base, eco, base_nets, eco_nets, check):
+    """Let the ECO add sinks on existing leaf nets of a clock, and nothing else on the clock network: every clock net
+    of the base keeps its pins, the cells of the tree keep master and place, new pins are CLK pins of instances new
+    to the layout on leaf nets, and the nets above the leaves keep their wires."""
+    clock_nets = {name for name, net in base_nets.items() if net["clock"]}
+    if not clock_nets:
+        raise eco_def.CannotMeasure("the base has no clock nets")
+    touching = collections.defaultdict(set)
+    for name in clock_nets:
+        for inst, _ in base_nets[name]["pins"]:
+            if inst != "PIN":
+                touching[inst].add(name)
+    tree_cells = {inst for inst, names in touching.items() if len(names) > 1}
+    leaves = {name for name in clock_nets
+              if sum(1 for inst, _ in base_nets[name]["pins"] if inst in tree_cells) == 1
+              and not any(inst == "PIN" for inst, _ in base_nets[name]["pins"])}
+    print(f"{NAME}: clock network of the base, {len(clock_nets)} nets, {len(leaves)} leaf nets, {len(tree_cells)} tree cells")
+
+    # Sort the pins of each clock net into kept, lost and added
+    lost, bad_added, sinks = [], [], collections.Counter()
+    for name in sorted(clock_nets):
+        before = set(base_nets[name]["pins"])
+        after = set(eco_nets[name]["pins"]) if name in eco_nets else set()
+        lost.extend(f"{name} {inst}/{pin}" for inst, pin in sorted(before - after))
+        for inst, pin in sorted(after - before):
+            if name in leaves and inst not in base and inst in eco and pin == "CLK":
+                sinks[name] += 1
+            else:
+                bad_added.append(f"{name} {inst}/{pin}")
+    new_nets = [name for name, net in eco_nets.items() if net["clock"] and name not in base_nets]
+    print(f"{NAME}: {sum(sinks.values())} new sinks on {len(sinks)} leaf nets{examples(sinks)}")
+    check(not lost, f"clock nets keep every pin of the base ({len(lost)} lost{examples(lost)})")
+    check(not bad_added, f"clock nets take only CLK pins of new instances, on leaf nets ({len(bad_added)} others{examples(bad_added)})")
+    check(not new_nets, f"no new clock nets ({len(new_nets)}{examples(new_nets)})")
+
+    # Hold the tree's cells and the nets above the leaves
+    changed = [name for name in tree_cells if eco.get(name) != base.get(name)]
+    check(not changed, f"{len(tree_cells)} clock tree cells keep master, place and orientation ({len(changed)} differ{examples(changed)})")
+    upper = clock_nets - leaves
+    rerouted = [name for name in upper if name not in eco_nets or eco_nets[name]["routing"] != base_nets[name]["routing"]]
+    check(not rerouted, f"{len(upper)} clock nets above the leaves keep their wires ({len(rerouted)} differ{examples(rerouted)})")
+    moved = [name for name in leaves - set(sinks) if name in eco_nets and eco_nets[name]["routing"] != base_nets[name]["routing"]]
+    print(f"{NAME}: {len(moved)} leaf nets without new sinks were routed anew by the router{examples(moved)}")
+
+
 def check_macros(base, eco, macro_masters, check):
     macros = [name for name, item in base.items() if item[0] in macro_masters]
     if not macros:
@@ -91,6 +136,8 @@ def main():
     parser.add_argument("base", help="DEF of the base layout")
     parser.add_argument("eco", help="DEF of the ECO layout")
     parser.add_argument("--macros", nargs="+", required=True, help="macro masters")
+    parser.add_argument("--new-sinks", action="store_true",
+                        help="a functional ECO: also check the whole clock network, with new sinks allowed on leaf nets")
     arguments = parser.parse_args()
     failures = []
 
@@ -104,7 +151,10 @@ def main():
         base_text = eco_def.read(arguments.base)
         eco_text = eco_def.read(arguments.eco)
         base, eco = eco_def.components(base_text), eco_def.components(eco_text)
-        check_clock(base, eco, eco_def.nets(base_text), eco_def.nets(eco_text), check)
+        base_nets, eco_nets = eco_def.nets(base_text), eco_def.nets(eco_text)
+        check_clock(base, eco, base_nets, eco_nets, check)
+        if arguments.new_sinks:
+            check_new_sinks(base, eco, base_nets, eco_nets, check)
         check_macros(base, eco, set(arguments.macros), check)
         check_grid(base_text, eco_text, check)
     except eco_def.CannotMeasure as problem:

@@ -45,16 +45,20 @@
                   | (write_q & ~strobes_ok_q)
                   | (busy & (hit_table | hit_weight))
                   | (busy & write_q & (hit_descriptor | (hit_register & config_slot)));
-@@ -226,6 +234,8 @@
+@@ -226,8 +234,11 @@
        answer_data = 32'h0;
      end else if (hit_descriptor) begin
        answer_data = descriptor_data;
-+    end else if (hit_overflow_count) begin
-+      answer_data = 32'(last_overflow_count);
-     end else begin
+-    end else begin
++    end else if (hit_register) begin
        answer_data = register_data;
++    end else begin
++      // Only OVERFLOW_COUNT answers here, once the request is not refused and the other decoders miss
++      answer_data = 32'(last_overflow_count);
      end
-@@ -412,6 +422,20 @@
+   end
+ 
+@@ -412,6 +423,20 @@
      end
    end
  
