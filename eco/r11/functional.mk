@@ -12,6 +12,8 @@ R11_PATCH_TOP := arcus_r11_patch
 # synthesis aims well inside core_clk's 925.926 ps: at the full period the overflow count missed by 210 ps.
 R11_PATCH_PERIOD := 450
 R11_PATCH_CELLS := $(R11_PATCH)/patch_cells.tcl
+R11_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addsuffix .lef,$(MACROS)))
 R11_FXN_TCL := eco/r11/functional.tcl eco/timing.tcl eco/round.tcl $(SETTINGS) flow/timing.tcl $(SDC_FILES) \
   $(LAYOUT_HOOK_FILES)
 R11_FXN_SCRIPTS := scripts/eco_def.py scripts/check_disturbance.py scripts/check_eco_frozen.py
@@ -36,7 +38,7 @@ $(eval $(call content_stamp,r11_patch,$(R11_PATCH_RTL) tools/synth_patch.tcl eco
 $(eval $(call content_stamp,r11_cells,$(R11_PATCH)/patch.v $(R11_PATCH_RTL) $(R11_BASE)/arcus_det.v $(R11_NETLIST) \
   scripts/eco_patch_cells.py))
 $(eval $(call content_stamp,r11_final,$(R11_PATCH_CELLS) $(R11_BASE)/arcus_det.odb $(R11_FXN_TCL) flow/merge_gds.py))
-$(eval $(call content_stamp,r11_picture,$(R11_FINAL)/arcus_det.def $(R11_PATCH_CELLS) eco/r11/picture.tcl))
+$(eval $(call content_stamp,r11_picture,$(R11_BASE)/arcus_det.def $(R11_FINAL)/arcus_det.def scripts/eco_picture.py))
 $(eval $(call content_stamp,r11_equiv,$(R11_EQUIV_NETLIST) $(R11_NETLIST) $(R11_RTL) $(EQUIV_INPUTS) tools/r11.mk \
   scripts/drop_ports.py))
 $(eval $(call content_stamp,r11_checks,$(R11_BASE)/arcus_det.def $(R11_FINAL)/arcus_det.def $(R11_FXN_SCRIPTS)))
@@ -69,11 +71,12 @@ $(R11_FINAL)/arcus_det.gds: $(STAMPS)/r11_final.sha256
 	@grep "^merge_gds:" $(@D)/merge_gds.log
 $(R11_FINAL)/arcus_det.def $(R11_FINAL)/arcus_det.v: $(R11_FINAL)/arcus_det.gds ;
 
-# Picture of the changed region with the new cells marked
+# Picture of the die and the changed region, with the cells new since the base marked
 $(R11_FINAL)/arcus_det_change.png: $(STAMPS)/r11_picture.sha256
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11_FINAL)/arcus_det.def PICTURE_CELLS=$(R11_PATCH_CELLS) PICTURE_PNG=$@ \
-	  openroad -exit eco/r11/picture.tcl > $(@D)/picture.log 2>&1 || (tail $(@D)/picture.log; exit 1)
-	@grep "^r11_picture:" $(@D)/picture.log
+	python3 scripts/eco_picture.py $(R11_BASE)/arcus_det.def $(R11_FINAL)/arcus_det.def --lefs $(R11_PICTURE_LEFS) \
+	  --macros $(MACROS) --title "Arcus-DET 1.1 functional ECO" -o $@ > $(@D)/picture.log 2>&1 \
+	  || (tail $(@D)/picture.log; rm -f $@; exit 1)
+	@grep "^eco_picture:" $(@D)/picture.log
 
 # Prove the ECO's netlist equal to the patched RTL
 $(R11_EQUIV_DIR)/pass: $(STAMPS)/r11_equiv.sha256

@@ -106,6 +106,68 @@ def drop_strap(text, count):
     return text[:begin] + body[:match.start()] + body[match.end():] + text[end:]
 
 
+def clock_nets(text):
+    """Give each clock net its name, its statement's span and its connections."""
+    begin, end = section(text, "NETS")
+    found = []
+    for match in re.finditer(r"^    - (\S+) (.*?) ;\n", text[begin:end], re.M | re.S):
+        head = match.group(2).split("\n      + ")[0]
+        if "+ USE CLOCK" in match.group(2):
+            found.append((match.group(1), begin + match.start(), begin + match.end(), re.findall(r"\( (\S+) (\S+) \)", head)))
+    return found
+
+
+def clock_sink(text):
+    """Find the first flop clocked from a clock net, that net and the net above its driver."""
+    found = clock_nets(text)
+    for name, _, _, pins in found:
+        sink = next((inst for inst, pin in pins if pin == "CLK"), None)
+        driver = next((inst for inst, pin in pins if pin == "Y"), None)
+        if sink and driver:
+            above = next((other for other, _, _, others in found if (driver, "A") in others), None)
+            return sink, name, above
+    sys.exit("bad_inputs: no flop on a clock net")
+
+
+def add_sink(text, net, sink):
+    """Place a new flop on the given flop and hang its clock pin on the given net."""
+    begin, end = section(text, "COMPONENTS")
+    match = re.search(rf"^    - {re.escape(sink)} (\S+) \+ (?:PLACED|FIXED) (\( -?\d+ -?\d+ \) \S+) ;$", text[begin:end], re.M)
+    if not match:
+        sys.exit(f"bad_inputs: no placed component {sink}")
+    flop = f"    - eco_sink_0 {match.group(1)} + PLACED {match.group(2)} ;\n"
+    text = text[:end] + flop + text[end:]
+    total = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1)) + 1
+    text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {total} ;", text, count=1, flags=re.M)
+    statement = next(start for name, start, _, _ in clock_nets(text) if name == net)
+    start = statement + len(f"    - {net}")
+    print(f"bad_inputs: new flop eco_sink_0 ({match.group(1)}) clocked from {net}")
+    return text[:start] + " ( eco_sink_0 CLK )" + text[start:]
+
+
+def sink_on_leaf(text, count):
+    """Add a new flop on the leaf net of the first clocked flop, as a functional ECO does."""
+    sink, leaf, _ = clock_sink(text)
+    return add_sink(text, leaf, sink)
+
+
+def sink_above_leaves(text, count):
+    """Add a new flop on the clock net that drives the first clocked flop's leaf buffer."""
+    sink, _, above = clock_sink(text)
+    if above is None:
+        sys.exit("bad_inputs: no clock net above the first leaf")
+    return add_sink(text, above, sink)
+
+
+def drop_sink(text, count):
+    """Take the first clocked flop's clock pin off its leaf net."""
+    sink, leaf, _ = clock_sink(text)
+    _, start, end, _ = next(net for net in clock_nets(text) if net[0] == leaf)
+    statement = text[start:end]
+    print(f"bad_inputs: {sink}/CLK taken off {leaf}")
+    return text[:start] + statement.replace(f" ( {sink} CLK )", "", 1) + text[end:]
+
+
 def swap_gate(text, count):
     """Turn the first NAND2 into an AND2, which inverts its output."""
     match = re.search(r"\bNAND2x(?:p5|1|1p5|2)_ASAP7_75t_(R|L|SL)\b", text)
@@ -125,6 +187,9 @@ EDITS = {
     "move_macro": move_macro,
     "drop_strap": drop_strap,
     "swap_gate": swap_gate,
+    "sink_on_leaf": sink_on_leaf,
+    "sink_above_leaves": sink_above_leaves,
+    "drop_sink": drop_sink,
 }
 
 

@@ -54,6 +54,16 @@ expect_failure frozen_small_macro "check_eco_frozen: FAIL 1 macros" frozen $smal
 edit drop_strap $small "$work/small_strap.def"
 expect_failure frozen_small_strap "check_eco_frozen: FAIL grid below M8" frozen $small "$work/small_strap.def"
 
+# Small layout, functional ECO: a new flop on a leaf net is allowed, one above the leaves and a dropped sink are not
+edit sink_on_leaf $small "$work/small_sink_leaf.def"
+expect_pass frozen_small_sink_leaf "check_eco_frozen: 1 new sinks on 1 leaf nets" frozen $small "$work/small_sink_leaf.def" --new-sinks
+edit sink_above_leaves $small "$work/small_sink_above.def"
+expect_failure frozen_small_sink_above "check_eco_frozen: FAIL clock nets take only CLK pins of new instances, on leaf nets (1 others" \
+  frozen $small "$work/small_sink_above.def" --new-sinks
+edit drop_sink $small "$work/small_sink_dropped.def"
+expect_failure frozen_small_sink_dropped "check_eco_frozen: FAIL clock nets keep every pin of the base (1 lost" \
+  frozen $small "$work/small_sink_dropped.def" --new-sinks
+
 # Small netlist: a NAND turned into an AND is not equivalent, Vt swaps are
 golden=tests/cases/inputs/eco/small.v
 edit swap_gate $golden "$work/small_swapped.v"
@@ -61,7 +71,8 @@ expect_failure equivalence_small_gate "equivalence: exit 1" equivalence $golden 
 edit faster_vt_netlist $golden "$work/small_faster_vt.v"
 expect_pass equivalence_small_faster_vt "equivalence: exit 0" equivalence $golden "$work/small_faster_vt.v" small_faster_vt
 
-# The flow's furthest layout and netlist, where there are any
+# The flow's furthest layout and netlist; with none built, the cases count as failed
+layout=
 for stage in final route cts place; do
   if [ -f "$flow/$stage/arcus_det.def" ]; then
     layout=$flow/$stage/arcus_det.def
@@ -80,6 +91,9 @@ if [ -n "$layout" ]; then
   else
     expect_failure frozen_layout_no_tree "check_eco_frozen: FAIL cannot measure: the base has no clock trunk" frozen "$layout" "$layout"
   fi
+else
+  echo "run: FAIL no layout in $flow, run make place first"
+  failed=$((failed + 1))
 fi
 
 # Drop the large edited copies and keep the logs

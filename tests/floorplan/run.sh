@@ -28,6 +28,10 @@ expect_failure "tiny macro layout" tests/cases/inputs/floorplan/bad_orientation.
 
 # The placed layout with one weight bank turned over, where one is there
 placed=build/flow/place/arcus_det.def
+if [ ! -f $placed ]; then
+  echo "placed layout: FAIL $placed is missing, run make place first"
+  failed=$((failed + 1))
+fi
 if [ -f $placed ]; then
   sed -E '/g_bank\\\[1\\\]\.u_sram\.g_256x256\.u_macro fakeram7_256x256/ s/\) N ;$/) S ;/' $placed > "$work/turned.def"
   expect_failure "placed layout, weight bank 1 turned" "$work/turned.def" "is R180, R0 or MY"
@@ -41,6 +45,10 @@ fi
 
 # The frozen outline with a utilization band that the netlist misses must stop the floorplan
 netlist=build/flow/synth/arcus_det.v
+if [ ! -f $netlist ]; then
+  echo "utilization band: FAIL $netlist is missing, run make synth first"
+  failed=$((failed + 1))
+fi
 if [ -f $netlist ]; then
   echo "floorplan: running with a band of 30% to 40%"
   # Run a copy of the flow whose settings hold the narrow band, so that the project's own settings stay as they are
