@@ -463,6 +463,17 @@ lines and 98.6% of branches (sign-off's coverage check in runs 09 and 10),
 and CI runs it on every landing. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed here with it.
 
+Revision 1.1 changes the RTL by a patch, not in ``rtl/``, so that the 1.0
+revisions still build from the frozen sources. ``eco/r11/rtl.patch`` adds
+``OVERFLOW_COUNT`` to ``arcus_regs``: an 18-bit count of the suppression
+unit's overflow pulses, cleared by the core reset and restarted at each
+``frame_done``, the copy that software reads, taken on the same edge as
+``BOX_COUNT``, and the decode of 0x0040, which answers only where the other
+decoders miss. The reason is a new software need, the number of boxes that
+a frame lost to a full store, and the change was made on the routed 1.0 base
+by a functional ECO (run 13). Coverage of the patched RTL is 99.39% of lines
+and 98.65% of branches.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70

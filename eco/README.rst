@@ -53,7 +53,8 @@ You run the ECO from the project root with make. ``make eco`` first makes
 the base's final layout if its inputs have changed (``make final``), copies
 its database, DEF, netlist and GDS to ``build/eco/base/``, and then runs every
 round on the one before. A round is redone when its script, the ECO's shared
-scripts, the flow settings or the constraints change.
+scripts, the flow settings or the constraints change, and a round's checks
+when the content of the files they read changes, not their dates.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,7 @@ On the base these are the trunk repeater and root buffer of ``core_clk``, and
 the delay buffers of ``lite_clk`` with the first tree buffer behind them.
 
 ``tests/eco/run.sh`` shows each check failing on bad inputs made from a small
-layout and netlist in ``tests/eco/``, and from the flow's furthest layout.
+layout and netlist in ``tests/cases/inputs/eco/``, and from the flow's furthest layout.
 
 Sign-off
 --------
@@ -194,6 +195,79 @@ periods, gives the bench the same periods, so that the workload's power is taken
 DEF (logic, ports, pins, pin order, outline, and the layers V7 to M9) and a
 goal of at most 1,528 cells added and moved. Its files follow the stage
 variable, ``final`` unless ``-D stage=round1`` or the like names a round.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds ``OVERFLOW_COUNT`` by a functional ECO on the routed 1.0
+base, and is then taken to 1.125 GHz by the same rounds as 1.0.
+
+Its sources are the 1.0 files with the patches of ``eco/r11/`` applied:
+``rtl.patch`` to the RTL, ``model.patch`` to the reference model and case
+generator, ``tb.patch`` to the testbench and the four-state reset bench. rtl/,
+tb/, model/, constraints/ and flow/ stay as release 1.0 has them, so make
+still builds the 1.0 revisions unchanged (``make signoff-1.0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Target
+     - Result
+     - Run time
+   * - ``r11-src``
+     - The patched copy in ``build/r11/src/``, its cases written by the
+       patched generator, and its design file ``build/r11/design.json``
+     - 1 min
+   * - ``build/r11/synth/arcus_det.v``
+     - The patched RTL synthesized as the base's is, sign-off's reference
+       netlist of 1.1
+     - 15 s
+   * - ``r11-final``
+     - The functional ECO: the patch synthesized alone, its cells added to a
+       copy of the 1.0 base (``build/r11/base/``), the 1.1 base's layout,
+       GDS and picture in ``build/r11/final/``
+     - 5 min
+   * - ``r11-proofs``
+     - Equivalence of the 1.1 base's netlist with the patched RTL, and the
+       disturbance and frozen checks against the 1.0 base
+     - 1 min
+   * - ``r11-eco``
+     - The timing ECO's rounds on the 1.1 base, in ``build/r11/eco/``
+     - 6 min
+   * - ``r11-views``, ``r11-eco-views``
+     - Hand-off views of both 1.1 revisions
+     - 5 min each
+   * - ``r11-checks``
+     - The own checks of the 1.1 base, scan shift and four-state reset
+       included
+     - 3 min
+
+``eco/r11/patch.sv`` holds the new logic alone. Attributes on its ports bind
+each one to the QN pin of an existing register (``eco_qn``), to the net now on
+a register's D pin (``eco_d``), or name the register whose D pin the output
+drives from now on (``eco_new_d``). The patch adds to the existing logic and
+removes none of it. ``scripts/eco_patch_cells.py`` turns its netlist into the
+cells, pins and bindings that ``eco/r11/functional.tcl`` reads, and names the
+new flops as the 1.1 synthesis names them, so that every proof pairs them.
+
+``eco/r11/functional.tcl`` creates the cells, rewires the D pins, places the
+new cells in free sites with every other cell locked, stitches each new flop
+into the core chain of its nearest chain flop, hangs it on the nearest leaf
+net of ``core_clk``, and routes the changed nets incrementally, as round 2
+does. It stops if a new path misses setup or hold or a new net breaks a slew,
+capacitance or fanout limit, since it has no repair step.
+``scripts/check_eco_frozen.py --new-sinks`` holds the whole clock network to
+the 1.0 base but lets new flops join existing leaf nets.
+
+The timing ECO runs as for 1.0, with ``ECO=build/r11/eco``,
+``ECO_SOURCE=build/r11/final`` and ``ECO_DESIGN_SOURCE=build/r11/design.json``
+given by ``make r11-eco``. Its configuration, ``signoff/arcus_det_eco_r11.toml``,
+is 1.0's with the 1.1 files, and bounds added and moved cells at 3% of the
+1.1 base's 51,125 instances (1,533). ``signoff/arcus_det_r11.toml`` signs off
+the 1.1 base against the 1.0 base's DEF, keeping ports, pins, pin order,
+outline and the layers V7 to M9, with at most 504 cells added and moved. The
+record of the functional ECO is ``runs/13_functional_eco.rst``.
 
 The rounds that were run, with their figures, are recorded in
 ``runs/eco_rounds.rst``. The tools behind each step are listed in

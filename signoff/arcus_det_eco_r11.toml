@@ -30,7 +30,7 @@ reason = "a timing ECO on the routed base changes only Vt, sizes and buffers, an
 [[goal]]
 figure = "eco_added_moved"
 value = "cells_added + cells_moved"
-max = 1528
+max = 1533
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_lite_in", "scan_lite_out"]

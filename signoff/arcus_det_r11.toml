@@ -71,7 +71,7 @@ reason = "a functional ECO on the routed 1.0 base adds its logic in free sites a
 [[goal]]
 figure = "eco_added_moved"
 value = "cells_added + cells_moved"
-max = 600
+max = 504
 
 [power]
 workload = "test=workload"
