@@ -60,9 +60,17 @@ r11-eco-views-check: r11-eco
 	$(MAKE) views-check $(R11_ECO_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_eco_r11.toml \
 	  VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det_eco_r11
 
-# Own checks of the 1.1 base: layout, scan shift through the new flops, four-state reset of the patched RTL and netlist
-r11-checks: r11-final r11-src
-	$(MAKE) -k checks $(R11_CHECKS)
+# Own checks of the 1.1 base: layout, scan shift through the new flops, four-state reset of the patched RTL and netlist,
+# and the floorplan checks on both 1.1 layouts
+r11-checks: r11-final r11-src r11-eco
+	status=0; \
+	$(MAKE) -k checks $(R11_CHECKS) || status=1; \
+	for layout in $(R11)/final $(R11_ECO)/final; do \
+	  echo "check-floorplan: $$layout/arcus_det.def"; \
+	  CHECK_DEF=$$layout/arcus_det.def openroad -exit -no_init scripts/check_floorplan.tcl > $$layout/check_floorplan.log 2>&1 || status=1; \
+	  tail -1 $$layout/check_floorplan.log; \
+	done; \
+	exit $$status
 
 # Picture of the 1.1 base
 r11-picture: r11-final

@@ -34,6 +34,7 @@ step function signoff run signoff/arcus_det.toml -j 4 --only lock,design,bench,c
 
 # Revision 1.1's sources, then its function checks beside the flow
 step r11_sources make r11-src
+step r11_model python3 build/r11/src/model/test_model.py
 signoff run signoff/arcus_det_r11.toml -j 4 --only design,bench,coverage,mutants --out build/signoff/arcus_det_r11.ci \
   > build/ci/function_r11.run.log 2>&1 &
 r11_function=$!

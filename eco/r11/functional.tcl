@@ -278,6 +278,9 @@ foreach net [$block getNets] {
 if {![llength $leaves]} {
   error "$round_name: no leaf net matches $leaf_pattern"
 }
+# A leaf takes at most two new sinks: with 27 on the nearest leaf, its clock slew at TT rose to 61.6 ps, over
+# sign-off's 60 ps, so the flops spread over the nearest leaves that still have room.
+set leaf_new_sinks_max 2
 set leaf_loads [dict create]
 foreach pin $clock_pins {
   lassign $pin iterm pattern
@@ -288,11 +291,18 @@ foreach pin $clock_pins {
   set nearest ""
   set best 0
   foreach leaf $leaves {
+    set name [[lindex $leaf 0] getName]
+    if {[dict exists $leaf_loads $name] && [llength [dict get $leaf_loads $name]] >= $leaf_new_sinks_max} {
+      continue
+    }
     set gap [distance $flop [lindex $leaf 1]]
     if {$nearest eq "" || $gap < $best} {
       set nearest [lindex $leaf 0]
       set best $gap
     }
+  }
+  if {$nearest eq ""} {
+    error "$round_name: no leaf net has room for [$flop getName]"
   }
   $iterm connect $nearest
   dict lappend leaf_loads [$nearest getName] [$flop getName]
