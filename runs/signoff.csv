@@ -30,3 +30,35 @@ arcus_det_eco,setup_slack_ns,0.017293
 arcus_det_eco,synth_cells,44960
 arcus_det_eco,timed_endpoints,38251
 arcus_det_eco,wire_length_um,479274
+arcus_det_eco_r11,bench_mac_util_pct,98.85
+arcus_det_eco_r11,bench_nms_box_cycles,138
+arcus_det_eco_r11,cell_area_um2,7683.91
+arcus_det_eco_r11,core_area_um2,48212
+arcus_det_eco_r11,die_area_um2,50166.9
+arcus_det_eco_r11,eco_added_moved,0
+arcus_det_eco_r11,excepted_endpoints,28
+arcus_det_eco_r11,exceptions,6
+arcus_det_eco_r11,hold_slack_ns,0.009125
+arcus_det_eco_r11,max_delays_ns,5.44444
+arcus_det_eco_r11,period_ns,0.888889
+arcus_det_eco_r11,power_mw,77.2932
+arcus_det_eco_r11,setup_slack_ns,0.017294
+arcus_det_eco_r11,synth_cells,44859
+arcus_det_eco_r11,timed_endpoints,38399
+arcus_det_eco_r11,wire_length_um,481541
+arcus_det_r11,bench_mac_util_pct,98.85
+arcus_det_r11,bench_nms_box_cycles,138
+arcus_det_r11,cell_area_um2,7683.91
+arcus_det_r11,core_area_um2,48212
+arcus_det_r11,die_area_um2,50166.9
+arcus_det_r11,eco_added_moved,178
+arcus_det_r11,excepted_endpoints,28
+arcus_det_r11,exceptions,6
+arcus_det_r11,hold_slack_ns,0.010635
+arcus_det_r11,max_delays_ns,5.46296
+arcus_det_r11,period_ns,0.925926
+arcus_det_r11,power_mw,75.3442
+arcus_det_r11,setup_slack_ns,0.029291
+arcus_det_r11,synth_cells,44859
+arcus_det_r11,timed_endpoints,38399
+arcus_det_r11,wire_length_um,481541
