@@ -10,30 +10,52 @@ the block in Arcus-DET specification.
 Revisions
 ---------
 
-Two revisions ship, built from the same frozen netlist and the same routed
-database. They share the outline, the pins, the power grid, the clock trees
-and the LEF abstract, so you can swap one for the other without touching the
-floorplan.
+Four revisions exist, two of release 1.0 and two of release 1.1. Each release
+has a base revision, signed off at 1.08 GHz, and an ECO revision made from
+the base's routed database by timing ECO rounds that swap threshold voltages,
+resize and buffer, signed off at 1.125 GHz. Release 1.1 adds one read-only
+register, ``OVERFLOW_COUNT`` at 0x0040 (Arcus-DET interface, section Overflow
+count), by a functional ECO on the routed database of the 1.0 base. Its 37
+flip-flops and 141 gates were placed in free sites of the 1.0 layout and
+routed below M8, with no other cell moved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 14 20 18 48
 
    * - Revision
      - ``clk`` period
-     - Use
-   * - Base
+     - Sign-off level
+     - Made from
+   * - 1.0 base
      - 925.926 ps (1.08 GHz)
-     - Every product mode. Signed off as ``arcus_det``.
-   * - ECO
+     - ``arcus_det``
+     - The RTL frozen for release 1.0, through the whole flow
+   * - 1.0 ECO
      - 888.889 ps (1.125 GHz)
-     - The higher-resolution sensor mode, once it is qualified. Made from the
-       base's routed database by timing ECO rounds that swap threshold
-       voltages, resize and buffer. Signed off as ``arcus_det_eco``.
+     - ``arcus_det_eco``
+     - The 1.0 base, by timing ECO
+   * - 1.1 base
+     - 925.926 ps (1.08 GHz)
+     - ``arcus_det_r11``
+     - The 1.0 base, by functional ECO
+   * - 1.1 ECO
+     - 888.889 ps (1.125 GHz)
+     - ``arcus_det_eco_r11``
+     - The 1.1 base, by timing ECO
 
-``lite_clk`` runs at half the core rate in both. The ECO revision also runs
-at the base's rate. Its views differ from the base's in timing only, so the
-chip's timing must read the views of the revision that it builds.
+Take release 1.1 for a new chip: it differs from 1.0 only by the register.
+Take the 1.1 base for every product mode at 1.08 GHz, and the 1.1 ECO for the
+higher-resolution sensor mode at 1.125 GHz once it is qualified. The ECO
+revisions also run at the base's rate.
+
+All four share the outline, the pins and their order, the power grid and its
+pins on M9, and the clock roots and trunks, so the LEF abstract of every
+revision is the same and you can swap one for another without touching the
+floorplan. The supply is the same, one ``VDD`` and ``VSS``. The revisions
+differ in timing, and 1.1 in its netlist, so the chip's timing must read the
+views of the revision that it builds. ``lite_clk`` runs at half the core rate
+in all of them.
 
 Pins
 ----
@@ -125,7 +147,11 @@ edges aligned, and balance its own sinks to the mean insertion below.
 
 ``make views-insertion`` prints these figures from the views of a layout.
 The ECO keeps the clock root and trunks, and its rounds touch no clock
-buffer, so the ECO revision has the same insertion.
+buffer, so the ECO revision has the same insertion. Revision 1.1 hangs its
+37 new flip-flops on 20 existing leaves of ``clk``, two at most on each, so
+``clk`` reaches 8,551 sinks. Its mean insertion is 201.4, 154.8 and 130.3 ps
+at SS, TT and FF, within 0.3 ps of 1.0's, with the same ranges within 0.1
+ps, and ``lite_clk`` moves by 0.1 ps (views of run 14).
 
 Port budgets
 ------------
@@ -222,9 +248,11 @@ assumes them all fed.
 Views
 -----
 
-``make views`` writes every view of the base revision into ``build/views/``
-from the routed database, and ``make eco-views`` does the same for the ECO
-revision into ``build/eco/views/``. Each Liberty model is written in a session
+``make r11-views`` writes every view of the 1.1 base into
+``build/r11/views/`` from its routed database, and ``make r11-eco-views`` does
+the same for the 1.1 ECO revision into ``build/r11/eco/views/``. The 1.0
+revisions' views come from ``make views`` and ``make eco-views``, into
+``build/views/`` and ``build/eco/views/``. Each Liberty model is written in a session
 with only its corner loaded and from constraints without the port drivers,
 so that a driving cell is not counted into its arcs.
 
@@ -251,7 +279,9 @@ so that a driving cell is not counted into its arcs.
 ``make views-check`` reads the LEF and the models back into the layout tool
 and times the written netlist, parasitics and constraints in a fresh timer
 session. On the base layout this reproduced sign-off's worst setup and hold
-slack within 1 ps (run 11).
+slack within 1 ps (run 11). ``make r11-views-check`` and
+``make r11-eco-views-check`` do the same for the 1.1 revisions against their
+sign-off runs (run 14).
 
 Shift mode in OpenSTA
 ~~~~~~~~~~~~~~~~~~~~~
@@ -323,10 +353,10 @@ Timing models and the timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout tool's timer writes the Liberty models, and it reads worst setup
-slightly below OpenSTA on the same netlist, parasitics and constraints. On an
-earlier base layout the difference was 2.1 ps (33.8 against 35.9 ps at SS,
-run 11). On the current base layout it is 0.32 ps, as the table shows, and
-the port drivers play no part in it.
+slightly below OpenSTA on the same netlist, parasitics and constraints. On the
+base layout of run 09 the difference was 2.1 ps (33.8 against 35.9 ps at SS,
+run 11). On the base layout of run 10, which every revision now starts from,
+it is 0.32 ps, as the table shows, and the port drivers play no part in it.
 
 .. list-table:: Worst setup at SS on the views' data, ps
    :header-rows: 1

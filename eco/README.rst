@@ -254,7 +254,8 @@ new flops as the 1.1 synthesis names them, so that every proof pairs them.
 ``eco/r11/functional.tcl`` creates the cells, rewires the D pins, places the
 new cells in free sites with every other cell locked, stitches each new flop
 into the core chain of its nearest chain flop, hangs it on the nearest leaf
-net of ``core_clk``, and routes the changed nets incrementally, as round 2
+net of ``core_clk`` that has taken fewer than two new flops (more on one leaf
+broke sign-off's clock slew limit), and routes the changed nets incrementally, as round 2
 does. It stops if a new path misses setup or hold or a new net breaks a slew,
 capacitance or fanout limit, since it has no repair step.
 ``scripts/check_eco_frozen.py --new-sinks`` holds the whole clock network to

@@ -115,6 +115,30 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.3%
+   * - `13 <13_functional_eco.rst>`_, first 1.1 base, sign-off stopped (clock slew)
+     - functional ECO, GDS
+     - not reached
+     -
+     -
+     - 0
+     - not reached
+     - 53.3%
+   * - `14 <13_functional_eco.rst>`_, 1.1 base, flops spread over 20 leaves, sign-off
+     - functional ECO, GDS
+     - 29.3
+     - 0
+     - 10.6
+     - 0
+     - see run 14
+     - 53.3%
+   * - `14 <eco_rounds.rst>`_, 1.1 ECO revision at 888.889 ps, sign-off
+     - ECO round 2, GDS
+     - 17.3
+     - 0
+     - 9.1
+     - 0
+     - see run 14
+     - 53.3%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
@@ -134,3 +158,24 @@ same build, ``signoff run --release`` passed for both revisions on commit
 The base's rows come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 checkout (run 10, commit 5d4be91), and the ECO revision's from
 ``make signoff ECO_SIGNOFF_FLAGS=--record`` (run 12, commit a01d525).
+
+Run 13 made revision 1.1 in the development build: the functional ECO on
+the 1.0 base (`13 <13_functional_eco.rst>`_), the timing ECO's rounds on its
+result (`eco_rounds.rst <eco_rounds.rst>`_), and a whole sign-off run of both
+1.1 revisions side by side with ``--record``. The clocks check of both failed
+on one overloaded clock leaf, and the runs were stopped after 24 passed
+checks, before drc, mutants and record had ended, so they wrote no rows.
+
+Run 14 is the fixed layout on a clean checkout of commit 3463dab with
+``build/`` empty. ``make signoff SIGNOFF_FLAGS="--record --release"`` built
+the 1.0 base, the functional ECO, the timing ECO and the views of both 1.1
+revisions, but sign-off refused to start, since a release compares its
+figures with a record written in a run of its own. On that build
+``make signoff SIGNOFF_FLAGS="--record --only bench,size,placement,routing,power,slack,exceptions,constrained,frozen,goals"``
+then wrote the 32 rows of ``arcus_det_r11`` and ``arcus_det_eco_r11`` in
+``signoff.csv`` from the checks that give figures, all of which passed. The
+rows were committed as 1f40445 and pulled into the checkout, which changed no
+input of the build, and ``make signoff SIGNOFF_FLAGS=--release`` ran both
+whole sign-off runs with the release bars, side by side, then the own checks
+and the views' read-back. The release runs' verdicts are given in the README.
+

@@ -60,6 +60,60 @@ round's layout, with ``--only slack,electrical`` unless it says whole.
      - 8.7%
      - slack and electrical pass, setup 17.3, hold 9.1; whole: SIGNOFF PASS (run 12)
 
+.. list-table:: Rounds on the 1.1 base (run 13)
+   :header-rows: 1
+   :widths: 10 28 8 8 8 7 7 8 9 7 16
+
+   * - Round
+     - Change
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Added
+     - Moved
+     - Resized
+     - Disturbance
+     - SLVT
+     - Sign-off
+   * - 0
+     - None, the 1.1 base at 888.889 ps
+     - -16.2
+     - -132.3
+     - 11.6
+     - 0
+     - 0
+     - 0
+     - 0.00%
+     - 7.9%
+     - not run
+   * - 1
+     - Vt swaps on 504 cells in one pass, none taken back for hold
+     - 10.6
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 504
+     - 0.00%
+     - 8.7%
+     - not run
+   * - 2
+     - Nothing left under the margins, no edit
+     - 10.6
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 0
+     - 0.00%
+     - 8.7%
+     - whole: run 14
+
+On the 1.1 base the disturbance counts against its 51,125 instances, with a
+limit of 1,533. Against the 1.0 base the 1.1 ECO revision has 178 cells
+added (the functional ECO's), none removed or moved, and 504 resized, 0.35%
+of the 1.0 base's 50,947 instances.
+
 Every round's netlist was proved equal to the base's final netlist, register
 by register, and ``scripts/check_eco_frozen.py`` found the 10 clock trunk
 buffers and their nets, the 11 macros and the 112,740 supply wires and vias
@@ -81,6 +135,18 @@ paths in run 10's record of paths by group.
     round0: setup at the slow corner, WNS -15.7 ps, TNS -130.2 ps, 25 failing endpoints
     round0: setup at the slow corner, group reg2reg, 25 failing, TNS -130.2 ps
     round0: hold at the fast corner, WNS 13.7 ps, TNS 0.0 ps, 0 failing endpoints
+
+On the 1.1 base round 0 finds the same 25 endpoints, with the worst 0.5 ps
+lower on the same endpoint and TNS 2.1 ps lower. No path through the
+functional ECO's cells is among them: the new logic sets no worst path, so
+nothing of 1.1 went into the rounds. The 504 cells that round 1 swaps are the same on both bases, and the
+final layouts of the two ECO revisions differ only by the functional ECO's
+cells and the fill around them.
+
+::
+
+    round0: setup at the slow corner, WNS -16.2 ps, TNS -132.3 ps, 25 failing endpoints
+    round0: hold at the fast corner, WNS 11.6 ps, TNS 0.0 ps, 0 failing endpoints
 
 Run 10's sign-off read the base's setup at 29.6 ps of the 925.926 ps period,
 so at 888.889 ps sign-off's own figure for the base is about -7 ps. The ECO's

@@ -5,103 +5,112 @@ takes a 320x192 RGB frame from the ISP downscaler on a 32-bit AXI4-Stream,
 runs a programmed INT8 network on it row by row through a 32-lane MAC array,
 decodes the head's outputs into boxes with sigmoid and exponential tables, and
 suppresses duplicates without sorting. Surviving boxes leave on a 64-bit
-AXI4-Stream. It is one flat ASAP7 block with 11 SRAM macros, signed off at
-1.08 GHz (the base revision) and taken to 1.125 GHz by a timing ECO on the
-routed database (the ECO revision).
+AXI4-Stream. It is one flat ASAP7 block with 11 SRAM macros. Each release has
+a base revision signed off at 1.08 GHz and an ECO revision taken to 1.125 GHz
+by a timing ECO on the routed database.
+
+Release 1.1 adds one read-only register, `OVERFLOW_COUNT` at 0x0040: the
+number of boxes that the last completed frame lost to a full candidate store
+(Arcus-DET interface, section Overflow count). It was added to the routed
+1.0 base by a functional ECO, 37 flip-flops and 141 gates placed in free
+sites with no other cell moved, and the 1.1 ECO revision was made from that
+result by the same timing ECO rounds as 1.0's. The outline, pins, LEF
+abstract, supply and clock trunks are those of 1.0.
 
 ![Routed layout](doc/images/arcus_det_routed.png)
 
 ## Targets and results
 
-The base column comes from run 10 (whole sign-off on a clean checkout of
-commit 5d4be91, recorded in runs/signoff.csv) and the own checks on the same
-layout. The ECO column comes from run 12 (`make signoff` on a clean checkout of commit a01d525, which built both revisions and signed both off; the ECO's rows of runs/signoff.csv come from it) and the own checks on that layout. Records are in
-[runs/](runs/README.rst).
+The 1.0 base column comes from run 10 (whole sign-off on a clean checkout of
+commit 5d4be91) and the 1.0 ECO column from run 12 (`make signoff` on a clean
+checkout of commit a01d525). The 1.1 columns come from run 14 (`make signoff` on a clean checkout of commit 1f40445, whose sign-off runs had the release bars, and the `--record` run before it on the same build). Own checks
+were run on the same layouts. Records are in [runs/](runs/README.rst).
 
-| Target | Limit | Base, 1.08 GHz | ECO, 1.125 GHz | From |
-|---|---|---|---|---|
-| Core clock | 925.926 ps, ECO 888.889 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps at SS, hold +9.1 ps at FF | sign-off slack, func and shift |
-| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | sign-off sdc |
-| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | sign-off ir |
-| Power, workload | reported | 75.3 mW | 77.2 mW | sign-off power |
-| Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | 235.0 ps core_clk, 203.7 ps lite_clk (trees untouched) | own check |
-| Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | 39.8 ps core_clk, 4.4 ps lite_clk | own check |
-| SLVT share | at most 35% of cells | 8.0% | 8.7% (504 cells swapped) | own check |
-| Utilization and outline | 53%, 3:2 | 53.28%, core 268.92 x 179.28 um | same outline, 53.28% | own check |
-| Die area | 49,660 to 50,170 um2 | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 | sign-off goals |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | same | own check |
-| Instances | about 50,000 | 50,947 (50,936 cells, 11 macros) | 50,947 | own check |
-| ECO disturbance | added and moved at most 3% (1,528) | | 0 added, 0 moved, 504 resized in place (0.00%) | own check and sign-off frozen |
-| Cells (synthesis) | at most 100,000 | 44,960 | same netlist | sign-off size |
-| MAC use, workload | at least 85% | 98.85% | 98.85% | bench, FIGURE mac_util_pct |
-| Cycles a box, full store | at most 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | sign-off coverage |
-| Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of the 30 caught (90%), 19 of the 20 caught (95%) | 27 of 30, 19 of 20 | sign-off mutants |
-| DRC | no class beyond a stock block's | pass | pass | sign-off drc |
-| LVS | clean | pass | pass | sign-off lvs |
-| Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | own scan shift simulation |
-| Reset | no unknown control output | none unknown | same netlist | own four-state run, RTL and netlist |
-| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps at SS, hold +0.262 ps at FF, func and shift | setup +0.000 ps at SS, hold +0.000 ps at FF, func and shift | own read-back (run 11) |
+| Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | From |
+|---|---|---|---|---|---|---|
+| Core clock | 925.926 ps, ECO 888.889 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +29.3 ps at SS, hold +10.6 ps at FF | setup +17.3 ps, hold +9.1 ps | sign-off slack, func and shift |
+| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | pass (run 14 record: slack, constrained, exceptions) | pass (same) | sign-off sdc |
+| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | release run 14 | release run 14 | sign-off ir |
+| Power, workload | reported | 75.3 mW | 77.2 mW | 75.3 mW | 77.3 mW | sign-off power |
+| Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | own check |
+| Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | own check |
+| SLVT share | at most 35% of cells | 8.0% | 8.7% (504 cells swapped) | 7.9% | 8.7% (the same 504 cells swapped) | own check |
+| Utilization and outline | 53%, 3:2 | 53.28%, core 268.92 x 179.28 um | same | 53.33%, same outline | same | own check |
+| Die area | 49,660 to 50,170 um2 | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 | 50,167 um2 | 50,167 um2 | sign-off goals |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | same | same | same | own check |
+| Instances | about 50,000 | 50,947 (50,936 cells, 11 macros) | 50,947 | 51,125 (51,114 cells, 11 macros) | 51,125 | own check |
+| ECO disturbance | 1.1 base: added and moved at most 504; ECO: at most 3% of its base | | 0 added, 0 moved, 504 resized | 178 added, 0 moved, 0 resized, 0 removed | 0 added, 0 moved, 504 resized; against 1.0: 178 added, 504 resized | own check and sign-off frozen |
+| Cells (synthesis) | at most 100,000 | 44,960 | same netlist | 44,859 | same netlist | sign-off size |
+| MAC use, workload | at least 85% | 98.85% | 98.85% | 98.85% | 98.85% | bench, FIGURE mac_util_pct |
+| Cycles a box, full store | at most 138 | 138 | 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | 99.39% and 98.65% | same RTL and bench | sign-off coverage |
+| Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of 30 (90%), 19 of 20 (95%) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| DRC | no class beyond a stock block's | pass | pass | release run 14 | release run 14 | sign-off drc |
+| LVS | clean | pass | pass | pass | pass | sign-off lvs |
+| Equivalence | netlist equal to the RTL | proved | proved against the base | proved against the patched RTL | proved against the 1.1 base | own proof and sign-off equiv, rtl |
+| Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | own scan shift simulation |
+| Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | own four-state run, RTL and netlist |
+| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | release run 14 | release run 14 | own read-back |
 
 ## Status
 
-Both revisions are signed off. Run 10 (base, commit 5d4be91) and run 12
-(both revisions from one `make signoff` on a clean checkout of commit
-a01d525) ended in SIGNOFF PASS for `arcus_det` and `arcus_det_eco`, and every
-own check passed. signoff/pending is empty.
-
-**Release 1.0 is commit 4a652bf.** On it, `signoff run --release` passed for
-both revisions (SIGNOFF PASS `arcus_det`, 29 checks, and `arcus_det_eco`, 30
-checks, record included), on the build of run 12.
-
-Three later commits change no RTL, no constraint and nothing the layout builds: the
-floorplan's utilization band can no longer be overridden from the
-environment, the ECO's design file is now written by make from the base's
-(byte for byte the file that release 1.0 signed off with), and the bad-input
-tests share one step. The first of them edits the flow settings, which every
-stage's stamp reads, so the next build redoes the flow; no whole sign-off run
-was made after them. CI passed on commit 29e1ea0, the last of them.
+Release 1.0 (commit 4a652bf) holds both 1.0 revisions, signed off in runs 10
+and 12. Revision 1.1 is built and its figures are recorded (run 14, on a
+clean checkout): every check that gives a figure passed for both 1.1
+revisions. The whole sign-off runs of both 1.1 revisions with the release
+bars were started on commit 1f40445 and the build of run 14; this README
+names release 1.1 once they have passed. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
-the reference model and its ten cases; the whole RTL at 32 lanes (frozen at
-commit d00591a, see the specification's RTL freeze section); the testbench
-with its twelve runs, coverage and mutants in CI; the constraints for both
-modes; the flow from synthesis to the merged GDS with a fixed outline; the
-power grid with M7 straps over the SRAMs (run 10); the timing ECO to
-1.125 GHz in two rounds of Vt swaps, with no cell added or moved (run 12,
-[runs/eco_rounds.rst](runs/eco_rounds.rst)); the hand-off views of both
-revisions, read back against sign-off (run 11); the own checks of the
-targets that sign-off does not measure, each shown failing on a bad input.
+the reference model and its cases; the whole RTL at 32 lanes (frozen at
+commit d00591a, see the specification's RTL freeze section) and revision
+1.1's register as a patch to it; the testbench with its twelve runs, coverage
+and mutants in CI for both releases; the constraints for both modes; the flow
+from synthesis to the merged GDS with a fixed outline; the power grid with M7
+straps over the SRAMs (run 10); the timing ECO to 1.125 GHz in two rounds of
+Vt swaps, with no cell added or moved (run 12 and run 13,
+[runs/eco_rounds.rst](runs/eco_rounds.rst)); the functional ECO of revision
+1.1 on the routed 1.0 base ([runs/13_functional_eco.rst](runs/13_functional_eco.rst));
+the hand-off views of every revision, read back against sign-off; the own
+checks of the targets that sign-off does not measure, each shown failing on a
+bad input.
 
 Open and estimated: the SRAM timing views are typical only, so every figure
 that rests on them (slack through the macros, power, the drop, the timing
-models' arcs through an SRAM) is an estimate. In the views' read-back of the
-shift mode, 3,408 endpoints behind the clock gates go unchecked with the
-kit's libraries (sign-off times them). doc/verification.rst lists the
-surviving mutants and the bench's known weaknesses.
+models' arcs through an SRAM) is an estimate. Read with the kit's own
+libraries, the shift mode leaves 3,408 endpoints behind the clock gates
+untimed in OpenSTA (sign-off times them); doc/integration.rst says how to time
+them. The bench never sees bits 11 to 17 of `OVERFLOW_COUNT` at 1, and
+doc/verification.rst lists that with the surviving mutants and the bench's
+other known weaknesses.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls (about 15 minutes). It
+The test command is `make ci`, which `.ci/run` calls (about 20 minutes). It
 runs the model's self-test, checks the generated cases, runs `signoff run
---only lock,design,bench,coverage,mutants`, takes the flow through placement
-with its own checks, proves the placed netlist equal to the RTL, runs
-sign-off's early checks on the placed layout and shows each own check failing
-on a bad input.
+--only lock,design,bench,coverage,mutants` on release 1.0 and, beside the
+flow, `--only design,bench,coverage,mutants` on revision 1.1's patched
+sources, takes the flow through placement with its own checks, proves the
+placed netlist equal to the RTL, runs sign-off's early checks on the placed
+layout and shows each own check failing on a bad input.
 
 | Command | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching |
-| `make final` | Clock tree, routing, fill, final DEF, netlist and merged GDS of the base |
+| `make final` | Clock tree, routing, fill, final DEF, netlist and merged GDS of the 1.0 base |
 | `make drop` | The flow's own estimate of the static drop and a map of VDD |
 | `make picture-final` | Picture of the routed layout |
 | `make equivalence` | Equivalence of the placed netlist with the RTL |
 | `make early` | Sign-off's early checks on the placed layout |
-| `make eco` | The timing ECO's rounds on the base's final layout, see [eco/README.rst](eco/README.rst) |
-| `make views`, `make eco-views` | Hand-off views of each revision in `build/views/` and `build/eco/views/` |
-| `make views-check`, `make eco-views-check` | Read-back of the views, held to sign-off's slack within 1 ps |
-| `make checks` | Own checks on the routed base, scan shift and reset simulations |
-| `make signoff` | Both revisions to GDS with their views, both whole sign-off runs side by side, and the own checks (about 2 hours) |
+| `make eco` | The timing ECO's rounds on the 1.0 base's final layout, see [eco/README.rst](eco/README.rst) |
+| `make r11-src` | Revision 1.1's sources: the patches of `eco/r11/` applied to a copy |
+| `make r11-final`, `make r11-proofs` | The functional ECO that makes the 1.1 base, its equivalence, disturbance and frozen checks |
+| `make r11-eco` | The timing ECO's rounds on the 1.1 base |
+| `make r11-views`, `make r11-eco-views` | Hand-off views of the 1.1 revisions in `build/r11/views/` and `build/r11/eco/views/` |
+| `make views`, `make eco-views` | Hand-off views of the 1.0 revisions in `build/views/` and `build/eco/views/` |
+| `make checks`, `make r11-checks` | Own checks on the routed 1.0 or 1.1 base, scan shift and reset simulations; for 1.1 also the floorplan checks on both revisions |
+| `make signoff` | Both 1.1 revisions to GDS with their proofs and views, both whole sign-off runs side by side, the own checks and the views' read-back (about 2 hours) |
+| `make signoff-1.0` | The same for the 1.0 revisions |
 
 `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars to
 both revisions. The build writes to `build/`. Make `build` a link to a folder
@@ -128,5 +137,5 @@ the rest.
 | [doc/model.rst](doc/model.rst) | Reference model and case generator |
 | [doc/checks.rst](doc/checks.rst) | Own checks of the targets that sign-off does not measure |
 | [flow/README.rst](flow/README.rst) | The flow's stages, the derivation of the floorplan, the grid and the views |
-| [eco/README.rst](eco/README.rst) | The timing ECO's rounds, margins and checks |
+| [eco/README.rst](eco/README.rst) | The timing ECO's rounds, margins and checks, and revision 1.1's functional ECO |
 | [runs/README.rst](runs/README.rst) | Table of layout runs and a record of each, with the ECO's round log |
