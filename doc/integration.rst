@@ -281,7 +281,8 @@ and times the written netlist, parasitics and constraints in a fresh timer
 session. On the base layout this reproduced sign-off's worst setup and hold
 slack within 1 ps (run 11). ``make r11-views-check`` and
 ``make r11-eco-views-check`` do the same for the 1.1 revisions against their
-sign-off runs (run 14).
+sign-off runs. In run 14 both read back sign-off's worst setup and hold
+slack in both modes with no difference.
 
 Shift mode in OpenSTA
 ~~~~~~~~~~~~~~~~~~~~~

@@ -494,8 +494,11 @@ The model's self-test checks the count on its own: rules 1 to 5 count nothing,
 each eviction and drop by rule 6 counts once, and a frame of 320 boxes gives
 64 while the next frame of 80 gives 0.
 
-Results on the 1.1 sources, from ``signoff run signoff/arcus_det_r11.toml``
-with ``--only`` each check:
+Results on the 1.1 sources, from the whole sign-off runs of both 1.1
+revisions with the release bars (run 14, commit 1f40445), which give the same
+figures as the first runs of each check alone. Those first runs were made
+while the RTL still let a hit of ``OVERFLOW_COUNT`` win over a register hit;
+the RTL of run 14 answers it only where the other decoders miss.
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +507,8 @@ with ``--only`` each check:
    * - Check
      - Result
    * - ``design``, ``bench``
-     - Pass: all twelve runs, 14.2 s of simulation together (7.3 s in
-       1.0). The 1.0 configuration's bench also passes unchanged
+     - Pass: all twelve runs, 11.6 s of simulation together in run 14.
+       The 1.0 configuration's bench also passes unchanged
    * - ``coverage``
      - Pass: lines 99.39% (1,313 of 1,321), branches 98.65% (586 of 594).
        Every new line and branch is reached

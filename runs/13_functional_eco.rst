@@ -158,8 +158,11 @@ corner and 36.8 ps of hold at the fast corner, so nothing was repaired. The
 worst setup paths of the design are those of 1.0. The worst hold path is new:
 the scan link from ``u_regs.last_overflow_count[15]`` to
 ``u_regs.last_overflow_count[8]``, two new flops side by side, at 11.6 ps by
-the layout tool's extraction where 1.0's worst was 13.7 ps. It keeps more
-than the timing ECO's 8 ps hold margin, so it was left as it is. In the ECO
+the layout tool's extraction where 1.0's worst was 13.7 ps, and at 10.6 ps
+in sign-off's func and shift modes (run 14) where 1.0's was 12.6 ps. The
+next is another new link, ``u_engine.u_ingress.frame_start`` into
+``u_regs.overflow_running[15]``, at 12.3 ps. Both keep more than the timing
+ECO's 8 ps hold margin, so they were left as they are. In the ECO
 revision the Vt swaps set a worse hold path of 1.0's, as before.
 
 .. list-table:: Worst slack at 925.926 ps

@@ -129,7 +129,7 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 10.6
      - 0
-     - see run 14
+     - 0
      - 53.3%
    * - `14 <eco_rounds.rst>`_, 1.1 ECO revision at 888.889 ps, sign-off
      - ECO round 2, GDS
@@ -137,7 +137,7 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 9.1
      - 0
-     - see run 14
+     - 0
      - 53.3%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
@@ -177,5 +177,13 @@ then wrote the 32 rows of ``arcus_det_r11`` and ``arcus_det_eco_r11`` in
 rows were committed as 1f40445 and pulled into the checkout, which changed no
 input of the build, and ``make signoff SIGNOFF_FLAGS=--release`` ran both
 whole sign-off runs with the release bars, side by side, then the own checks
-and the views' read-back. The release runs' verdicts are given in the README.
+and the views' read-back. Both ended in SIGNOFF PASS, and commit 1f40445 is
+release 1.1::
+
+    SIGNOFF PASS arcus_det_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_eco_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Sign-off counts 307 nets rerouted in the 1.1 base against the 1.0 base's
+DEF, where the functional ECO's script counts the 275 nets whose wires it
+destroyed; the router also rerouted some of their neighbours.
 

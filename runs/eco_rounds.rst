@@ -107,7 +107,7 @@ round's layout, with ``--only slack,electrical`` unless it says whole.
      - 0
      - 0.00%
      - 8.7%
-     - whole: run 14
+     - whole, with the release bars: SIGNOFF PASS, setup 17.3, hold 9.1 (run 14)
 
 On the 1.1 base the disturbance counts against its 51,125 instances, with a
 limit of 1,533. Against the 1.0 base the 1.1 ECO revision has 178 cells

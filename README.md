@@ -17,20 +17,20 @@ sites with no other cell moved, and the 1.1 ECO revision was made from that
 result by the same timing ECO rounds as 1.0's. The outline, pins, LEF
 abstract, supply and clock trunks are those of 1.0.
 
-![Routed layout](doc/images/arcus_det_routed.png)
+![Routed layout of the 1.0 base, run 10; the 1.1 cells are marked in runs/images/13_functional_eco.png](doc/images/arcus_det_routed.png)
 
 ## Targets and results
 
 The 1.0 base column comes from run 10 (whole sign-off on a clean checkout of
 commit 5d4be91) and the 1.0 ECO column from run 12 (`make signoff` on a clean
-checkout of commit a01d525). The 1.1 columns come from run 14 (`make signoff` on a clean checkout of commit 1f40445, whose sign-off runs had the release bars, and the `--record` run before it on the same build). Own checks
+checkout of commit a01d525). The 1.1 columns come from run 14: `make signoff` on a clean checkout of commit 3463dab built both 1.1 revisions, sign-off's `--record` wrote their figures (commit 1f40445), and `make signoff SIGNOFF_FLAGS=--release` on that commit and build signed both off. Own checks
 were run on the same layouts. Records are in [runs/](runs/README.rst).
 
 | Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | From |
 |---|---|---|---|---|---|---|
 | Core clock | 925.926 ps, ECO 888.889 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +29.3 ps at SS, hold +10.6 ps at FF | setup +17.3 ps, hold +9.1 ps | sign-off slack, func and shift |
-| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | pass (run 14 record: slack, constrained, exceptions) | pass (same) | sign-off sdc |
-| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | release run 14 | release run 14 | sign-off ir |
+| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | sign-off sdc |
+| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | sign-off ir |
 | Power, workload | reported | 75.3 mW | 77.2 mW | 75.3 mW | 77.3 mW | sign-off power |
 | Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | own check |
 | Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | own check |
@@ -45,21 +45,21 @@ were run on the same layouts. Records are in [runs/](runs/README.rst).
 | Cycles a box, full store | at most 138 | 138 | 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
 | Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | 99.39% and 98.65% | same RTL and bench | sign-off coverage |
 | Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of 30 (90%), 19 of 20 (95%) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| DRC | no class beyond a stock block's | pass | pass | release run 14 | release run 14 | sign-off drc |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | sign-off drc |
 | LVS | clean | pass | pass | pass | pass | sign-off lvs |
 | Equivalence | netlist equal to the RTL | proved | proved against the base | proved against the patched RTL | proved against the 1.1 base | own proof and sign-off equiv, rtl |
 | Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | own scan shift simulation |
 | Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | own four-state run, RTL and netlist |
-| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | release run 14 | release run 14 | own read-back |
+| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | own read-back |
 
 ## Status
 
-Release 1.0 (commit 4a652bf) holds both 1.0 revisions, signed off in runs 10
-and 12. Revision 1.1 is built and its figures are recorded (run 14, on a
-clean checkout): every check that gives a figure passed for both 1.1
-revisions. The whole sign-off runs of both 1.1 revisions with the release
-bars were started on commit 1f40445 and the build of run 14; this README
-names release 1.1 once they have passed. signoff/pending is empty.
+All four revisions are signed off. **Release 1.1 is commit 1f40445.** On it,
+with the build of a clean checkout, `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS for `arcus_det_r11` and `arcus_det_eco_r11` (30 checks
+each, record included, run 14), and every own check and the views' read-back
+passed. Release 1.0 is commit 4a652bf (runs 10 and 12); `make signoff-1.0`
+still builds and signs off its revisions. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
