@@ -58,8 +58,11 @@ All four revisions are signed off. **Release 1.1 is commit 1f40445.** On it,
 with the build of a clean checkout, `make signoff SIGNOFF_FLAGS=--release`
 gave SIGNOFF PASS for `arcus_det_r11` and `arcus_det_eco_r11` (30 checks
 each, record included, run 14), and every own check and the views' read-back
-passed. Release 1.0 is commit 4a652bf (runs 10 and 12); `make signoff-1.0`
-still builds and signs off its revisions. signoff/pending is empty.
+passed. Release 1.0 is commit 4a652bf (runs 10 and 12). `make signoff-1.0`
+builds its revisions and runs their sign-off; the 1.0 base and its timing ECO
+were rebuilt in run 14 with 1.0's results (the same 504 Vt swaps), but its
+whole sign-off was not run again. CI passed on commit 3463dab; the commits
+after it change only the record and the documents. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
