@@ -10,6 +10,8 @@ from pathlib import Path
 
 import numpy as np
 
+import eco_def
+
 NAME = "eco_picture"
 OVERVIEW_SCALE = 2.0
 INSET_SCALES = (6, 10)
@@ -20,7 +22,6 @@ TITLE_HEIGHT = 28
 LEGEND_HEIGHT = 30
 FLOP = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL)")
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 
 # Palette
 BACKGROUND, CORE, FILL_CELL, LOGIC_LIGHT, LOGIC_MID, LOGIC_DARK, MACRO, NEW_FLOP, NEW_GATE, TEXT, FRAME, OUTLINE = range(12)
@@ -67,41 +68,23 @@ def read_sizes(paths):
     return sizes
 
 
-def components(path, keep):
-    """Stream the COMPONENTS section of a DEF, giving the die in um and the instances. With keep false the
-    instances are names alone."""
-    if not Path(path).is_file():
-        fail(f"{path} does not exist")
-    units, die, announced = None, None, None
-    found = {} if keep else set()
-    inside = False
-    with open(path) as lines:
-        for line in lines:
-            if inside:
-                if line.startswith("END COMPONENTS"):
-                    break
-                if not line.lstrip().startswith("-"):
-                    continue
-                match = COMPONENT.match(line)
-                if not match:
-                    fail(f"unparsed component in {path}: {line.strip()[:80]}")
-                if keep:
-                    found[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
-                else:
-                    found.add(match.group(1))
-            elif line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                die = numbers[:4]
-            elif line.startswith("COMPONENTS "):
-                announced = int(line.split()[1])
-                inside = True
-    if units is None or die is None or announced is None:
-        fail(f"{path} lacks UNITS, DIEAREA or COMPONENTS")
-    if len(found) != announced:
-        fail(f"{path} announces {announced} components and holds {len(found)}")
-    return units, [value / units for value in die], found
+def layout(path):
+    """Give a DEF's units, its die in um and its placed instances."""
+    try:
+        text = eco_def.read(path)
+        found = eco_def.components(text)
+    except eco_def.CannotMeasure as problem:
+        fail(f"{path}: {problem}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        fail(f"{path} lacks UNITS or DIEAREA")
+    units = int(units.group(1))
+    unplaced = [name for name, item in found.items() if item[1] not in ("PLACED", "FIXED")]
+    if unplaced:
+        fail(f"{path} leaves {len(unplaced)} instances unplaced, such as {unplaced[0]}")
+    instances = {name: (master, int(x), int(y), orient) for name, (master, _, x, y, orient) in found.items()}
+    return units, [int(value) / units for value in die.groups()], instances
 
 
 def boxes(instances, sizes, units):
@@ -234,8 +217,8 @@ def main():
 
     # Read the sizes and both layouts
     sizes = read_sizes(arguments.lefs)
-    _, _, base_names = components(arguments.base, keep=False)
-    units, die, instances = components(arguments.eco, keep=True)
+    base_names = set(layout(arguments.base)[2])
+    units, die, instances = layout(arguments.eco)
     print(f"{NAME}: base {len(base_names)} instances, ECO {len(instances)}, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
     table = boxes(instances, sizes, units)
     removed = len(base_names - instances.keys())
