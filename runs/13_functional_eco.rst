@@ -141,7 +141,34 @@ at one of the new flops::
 
     PASS  clocks       16 of 16 items passed, 1881 s
 
-The whole sign-off of the final layouts is run 14.
+The cap of two is a setting, not a bound the script derives or checks: the
+script times only the slow and fast corners, and sign-off's 60 ps limit is
+at TT. The layout tool's timer reads the slowest leaf sink of the 1.0 base at
+62.6 ps at SS (``clknet_leaf_8_clk_root``) and that of the 1.1 base at 64.9
+ps, on ``clknet_leaf_43_clk_root``, one of the leaves that took two new
+flops, where sign-off reads 46.5 ps at TT. Only sign-off's clocks check
+judges the limit.
+
+The whole sign-off of the final layouts is run 14, on a clean checkout, with
+the release bars. Excerpts of its logs, the 1.1 base first::
+
+    PASS  equiv        6 of 6 items passed, 403 s
+    PASS  frozen       8 of 8 items passed, 410 s
+    PASS  slack        42 of 42 items passed, 863 s
+    PASS  rtl          7 of 7 items passed, 1748 s
+    PASS  clocks       16 of 16 items passed, 1764 s
+    PASS  ir           2 of 2 items passed, 2568 s
+    PASS  drc          3 of 3 items passed, 4249 s
+    PASS  mutants      2 of 2 items passed, 4374 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS arcus_det_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_eco_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the 1.1 base, sign-off's ir check reads 0.84% on VDD and 0.77% on VSS, the
+goal reads 178 cells added and moved (at most 504), and sign-off's frozen
+check counts 307 nets rerouted against the 275 whose wires the script
+destroyed, since the router also moved some neighbours' wires.
 
 The first form of the RTL let a hit of ``OVERFLOW_COUNT`` win over a
 register hit. The two hits come from one address and never meet, but
