@@ -61,10 +61,8 @@ each, record included, run 14), and every own check and the views' read-back
 passed. Release 1.0 is commit 4a652bf (runs 10 and 12). `make signoff-1.0`
 builds its revisions and runs their sign-off; the 1.0 base and its timing ECO
 were rebuilt in run 14 with 1.0's results (the same 504 Vt swaps), but its
-whole sign-off was not run again. CI passed on commit 3463dab; the commits
-after it change the record, the documents and the DEF reader of the ECO
-picture, whose picture of the 1.1 base came out byte-identical.
-signoff/pending is empty.
+whole sign-off was not run again. CI (`.ci/run` on a clean clone, empty
+HOME) passed on commit 9d56d24 in 16 minutes. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
