@@ -33,6 +33,10 @@ set_design_rules -same_polarity
 
 # Read the design
 read_rtl -top arcus_det {*}$rtl_files
+# The func SDC takes core_period when it is set, so a level with its own clock sets it here
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
