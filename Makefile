@@ -4,6 +4,10 @@ include tools/tools.mk
 
 BUILD := build
 FLOW := $(BUILD)/flow
+# The layout stages read their checkpoints from FLOW_DIR, and a derivative's settings over the base's from FLOW_SETTINGS
+export FLOW_DIR := $(FLOW)
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
 STAMPS := $(FLOW)/stamps
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64
@@ -11,7 +15,11 @@ MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64
 RTL := rtl/arcus_pkg.sv $(filter-out rtl/arcus_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/arcus_det_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
+DIE_WIDTH := 273.24
+DIE_HEIGHT := 183.6
+SIGNOFF_CONFIG := signoff/arcus_det.toml
+EARLY_DIR := $(BUILD)/signoff/arcus_det.early
 
 NETLIST := $(FLOW)/synth/arcus_det.v
 FLOORPLAN_DB := $(FLOW)/floorplan/arcus_det.odb
@@ -138,7 +146,7 @@ $(DROP_MAP): $(STAMPS)/drop.sha256
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) flow/drop.tcl > $(@D)/drop.log 2>&1 || (tail -20 $(@D)/drop.log; exit 1)
 	@grep "^drop:" $(@D)/drop.log
-	python3 scripts/drop_map.py $(@D)/VDD.voltage.csv $@ --supply 0.7 --nominal 0.7 --width 273.24 --height 183.6
+	python3 scripts/drop_map.py $(@D)/VDD.voltage.csv $@ --supply 0.7 --nominal 0.7 --width $(DIE_WIDTH) --height $(DIE_HEIGHT)
 
 # Picture of the placed layout
 $(PICTURE): $(STAMPS)/picture.sha256
@@ -164,7 +172,7 @@ equivalence: $(EQUIV_DIR)/pass
 
 # Sign-off's early checks on the placed layout
 early: $(PLACE_DEF)
-	signoff run signoff/arcus_det.toml -j 4 --early $(PLACE_DEF) --out $(BUILD)/signoff/arcus_det.early
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACE_DEF) --out $(EARLY_DIR)
 
 # Own checks of the placed layout against the floorplan plan
 check-floorplan: $(PLACE_DEF)
@@ -219,3 +227,4 @@ signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views
 
 include eco/eco.mk
 include eco/r11.mk
+include flow/compact.mk

@@ -105,15 +105,21 @@ proc pin_count {master_name} {
 }
 set tech [$db getTech]
 set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
-set m5_pitch [expr {double([[$tech findLayer M5] getPitch]) / $dbu}]
-set m7_pitch [expr {double([[$tech findLayer M7] getPitch]) / $dbu}]
-foreach {master channel} [list fakeram_256x128 $row_buffer_channel fakeram7_256x256 $weight_channel] {
+set tracks_per_um 0.0
+foreach layer $channel_layers {
+  set tracks_per_um [expr {$tracks_per_um + $dbu / double([[$tech findLayer $layer] getPitch])}]
+}
+set paired [list fakeram_256x128 $row_buffer_channel fakeram7_256x256 $weight_channel]
+if {$store_channel > 0} {
+  lappend paired fakeram7_128x64 $store_channel
+}
+foreach {master channel} $paired {
   set pins [pin_count $master]
   set height [expr {double([[$db findMaster $master] getHeight]) / $dbu}]
   if {$pins * $m4_pitch > $height} {
     error "floorplan: $master has $pins pins, more than its edge holds on M4"
   }
-  set needed [expr {$mouth_share * 2 * $pins / (1.0 / $m5_pitch + 1.0 / $m7_pitch)}]
+  set needed [expr {$mouth_share * 2 * $pins / $tracks_per_um}]
   puts [format "floorplan: %s pair, %d pins each, channel %.1f um, needs %.1f um" $master $pins $channel $needed]
   if {$channel < $needed} {
     error "floorplan: the $master channel of $channel um is narrower than the $needed um that its pins need"
@@ -148,7 +154,7 @@ foreach {left right} $row_buffers {
   set channel_lx [expr {$x + [master_width $left]}]
   set x [snap [expr {$channel_lx + $row_buffer_channel}] $site_width up]
   place_macro -macro_name $right -location [list $x $north_y] -orientation R0
-  lappend channels [list $channel_lx $x $north_y]
+  lappend channels [list $channel_lx [expr {$north_y - $mouth_depth}] $x $core_uy]
   set x [snap [expr {$x + [master_width $right] + $macro_gap}] $site_width up]
 }
 set row_buffer_ux $x
@@ -160,7 +166,7 @@ foreach {east west} [lreverse $weights] {
   set channel_ux $x
   set x [snap [expr {$x - $weight_channel - [master_width $west]}] $site_width down]
   place_macro -macro_name $west -location [list $x $north_y] -orientation MY
-  lappend channels [list [expr {$x + [master_width $west]}] $channel_ux $north_y]
+  lappend channels [list [expr {$x + [master_width $west]}] [expr {$north_y - $mouth_depth}] $channel_ux $core_uy]
   set x [snap [expr {$x - $macro_gap - [master_width [lindex $weights 0]]}] $site_width down]
 }
 set weight_lx [expr {$x + [master_width [lindex $weights 0]]}]
@@ -170,7 +176,21 @@ if {$weight_lx < $row_buffer_ux} {
 
 # Stack the store banks and the table up the east edge from the core's bottom, pins facing the logic and on the M4 tracks
 set y $core_ly
-foreach name [lreverse $east_macros] {
+set stacked [lreverse $east_macros]
+if {$store_channel > 0} {
+  # Set the store banks side by side at the southeast corner, facing each other across a channel that opens north
+  lassign [macros_of $macros fakeram7_128x64] west east
+  set y [expr {ceil($y / $m4_pitch - 1e-6) * $m4_pitch}]
+  set east_x [snap [expr {$core_ux - [master_width $east]}] $site_width down]
+  place_macro -macro_name $east -location [list $east_x $y] -orientation R0
+  set west_x [snap [expr {$east_x - $store_channel - [master_width $west]}] $site_width down]
+  place_macro -macro_name $west -location [list $west_x $y] -orientation MY
+  set store_uy [expr {$y + max([master_height $west], [master_height $east])}]
+  lappend channels [list [expr {$west_x + [master_width $west]}] $core_ly $east_x [expr {$store_uy + $mouth_depth}]]
+  set y [expr {$store_uy + $east_gap}]
+  set stacked [macros_of $macros fakeram7_256x32]
+}
+foreach name $stacked {
   set y [expr {ceil($y / $m4_pitch - 1e-6) * $m4_pitch}]
   set x [snap [expr {$core_ux - [master_width $name]}] $site_width down]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
@@ -189,10 +209,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Keep the global placer out of the channels and their mouths. Repair buffers may still go there.
 foreach channel $channels {
-  lassign $channel lx ux bottom
+  lassign $channel lx ly ux uy
   set blockage [odb::dbBlockage_create $block \
-    [expr {round($lx * $dbu)}] [expr {round(($bottom - $mouth_depth) * $dbu)}] \
-    [expr {round($ux * $dbu)}] [expr {round($core_uy * $dbu)}]]
+    [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+    [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
   $blockage setSoft
 }
 

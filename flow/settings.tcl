@@ -80,6 +80,9 @@ set mouth_depth 10.0
 set row_step 8
 # Half the pins of a facing pair leave through the channel's mouth, and the rest climb to M6 and M7 over the macros.
 set mouth_share 0.5
+set channel_layers {M5 M7}
+# The store banks stand in a stack on the east edge under the table, not side by side.
+set store_channel 0
 
 # Pins
 set clock_port_names {clk lite_clk}
@@ -162,4 +165,9 @@ set routed_hold_margin 10
 set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Settings of another level of the same design, read over these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }
