@@ -177,7 +177,7 @@ early: $(PLACE_DEF)
 # Own checks of the placed layout against the floorplan plan
 check-floorplan: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
-	bash tests/floorplan/run.sh
+	bash tests/floorplan/run.sh base
 
 ci-flow: place check-floorplan equivalence early picture
 

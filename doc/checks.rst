@@ -44,7 +44,9 @@ Targets
 The instance band is the project's own tolerance of 20% around the planned
 50,000, which is the size that chose the number of lanes. The 100,000 cell
 ceiling in the sign-off limits is a separate bar. The utilization band is 2%
-either side of the 53% that sized the core.
+either side of the 53% that sized the core. It stands in the flow settings as
+``routed_utilization_band``, and the compact derivative's settings, which
+``make compact-checks`` reads, set it to 65% to 70%.
 
 Running the checks
 ------------------
@@ -187,7 +189,8 @@ check to fail on its edit with the given line.
    * - ``check-vt-share``
      - Every cell turned to its SLVT twin
    * - ``check-utilization``
-     - 20,000 extra buffers, and rows cut to nine tenths of their length
+     - 20,000 extra buffers, rows cut to nine tenths of their length, and the
+       base layout held to the compact derivative's band
    * - ``check-clock-tree``
      - On a routed layout, one leaf net of the tree twenty times heavier in the
        extracted SPEF. Before routing, one flop clocked straight from the port.

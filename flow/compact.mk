@@ -29,6 +29,7 @@ compact-early: r11-src
 compact-check-floorplan: r11-src
 	$(MAKE) place $(COMPACT_ARGS)
 	CHECK_DEF=$(COMPACT)/place/arcus_det.def FLOW_SETTINGS=flow/compact.tcl openroad -exit -no_init scripts/check_floorplan.tcl
+	bash tests/floorplan/run.sh compact
 
 # Equivalence of the final netlist with release 1.1's RTL
 compact-equivalence: compact-final

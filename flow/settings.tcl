@@ -66,6 +66,9 @@ set core_margin 2.16
 # The netlist's cell area with scan twins, grown for the clock tree and repair, plus the macros, must fill this share of the core.
 set growth_allowance 1.10
 set utilization_band {0.50 0.56}
+# Own checks' bands for the placed and the routed layout
+set placed_utilization_band {0.49 0.57}
+set routed_utilization_band {0.51 0.55}
 set site_name asap7sc7p5t
 set macro_halo 2.16
 # Macros that stand back to back keep their obstructions apart by the wide-metal spacing of M1 to M4 (0.072 um).

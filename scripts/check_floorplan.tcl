@@ -2,7 +2,6 @@
 
 source flow/settings.tcl
 set def_file $::env(CHECK_DEF)
-set utilization_band {0.49 0.57}
 set aspect_tolerance 0.01
 set chain_count [expr {$core_chains + $lite_chains}]
 
@@ -51,21 +50,30 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-lassign $utilization_band low high
+lassign $placed_utilization_band low high
 check [expr {$utilization >= $low && $utilization <= $high}] \
   [format "utilization %.1f%% lies in %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 
 # Macros: eight on the north edge in facing pairs, three on the east edge
 set north {}
 set east {}
+set stores {}
+set tables {}
 foreach inst $macros {
   set box [$inst getBBox]
   set orient [$inst getOrient]
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   check [expr {$orient in {R0 MY}}] "$name is $orient, R0 or MY"
-  if {[[$inst getMaster] getName] in {fakeram7_256x256 fakeram_256x128}} {
+  if {$master eq "fakeram7_256x32"} {
+    lappend tables $inst
+  }
+  if {$master in {fakeram7_256x256 fakeram_256x128}} {
     check [expr {[$box yMax] == [$core yMax]}] "$name is flush with the core's top edge"
-    lappend north [list [$box xMin] [$box xMax] $orient [[$inst getMaster] getName] $name]
+    lappend north [list [$box xMin] [$box xMax] $orient $master $name [$box yMin]]
+  } elseif {$store_channel > 0 && $master eq "fakeram7_128x64"} {
+    lappend stores [list [$box xMin] $inst]
+    lappend east $name
   } else {
     check [expr {[$core xMax] - [$box xMax] < $dbu && $orient eq "R0"}] "$name stands on the east edge, pins to the west"
     lappend east $name
@@ -77,13 +85,40 @@ set expected_masters {fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_25
 check [expr {[lmap item $north {lindex $item 3}] eq $expected_masters}] "row buffers lie west of the weights"
 set channel_boxes {}
 foreach {left right} $north {
-  lassign $left left_lx left_ux left_orient master
+  lassign $left left_lx left_ux left_orient master left_name left_ly
   lassign $right right_lx right_ux right_orient
   set channel [um [expr {$right_lx - $left_ux}]]
   set planned [expr {$master eq "fakeram7_256x256" ? $weight_channel : $row_buffer_channel}]
   check [expr {$left_orient eq "MY" && $right_orient eq "R0"}] "[lindex $left 4] and [lindex $right 4] face each other"
   check [expr {abs($channel - $planned) < 1.0}] [format "channel of %.2f um, planned %.1f um" $channel $planned]
-  lappend channel_boxes [list $left_ux $right_lx]
+  lappend channel_boxes [list $left_ux $left_ly $right_lx [$core yMax]]
+}
+
+# Store banks: a facing pair at the southeast corner under the table, where the settings give them a channel
+if {$store_channel > 0} {
+  set stores [lmap item [lsort -integer -index 0 $stores] {lindex $item 1}]
+  if {[llength $stores] != 2 || [llength $tables] != 1} {
+    check 0 "2 store banks and 1 table ([llength $stores], [llength $tables])"
+  } else {
+    lassign $stores west east
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set table [lindex $tables 0]
+    check [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"}] \
+      "store banks face each other, west one MY and east one R0 ([$west getOrient], [$east getOrient])"
+    set east_offset [expr {[$core xMax] - [$east_box xMax]}]
+    check [expr {$east_offset < $dbu}] [format "east store bank is flush with the core's east edge, %.3f um short of it" [um $east_offset]]
+    set west_rise [expr {[$west_box yMin] - [$core yMin]}]
+    set east_rise [expr {[$east_box yMin] - [$core yMin]}]
+    check [expr {abs($west_rise) < $dbu && abs($east_rise) < $dbu}] \
+      [format "store banks stand side by side on the core's bottom edge, %.3f and %.3f um above it" [um $west_rise] [um $east_rise]]
+    set channel [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+    check [expr {abs($channel - $store_channel) < 1.0}] [format "store channel of %.2f um, planned %.1f um" $channel $store_channel]
+    set store_top [expr {max([$west_box yMax], [$east_box yMax])}]
+    check [expr {[[$table getBBox] yMin] >= $store_top}] \
+      [format "%s stands above the store banks, %.3f um over them" [$table getName] [um [expr {[[$table getBBox] yMin] - $store_top}]]]
+    lappend channel_boxes [list [$west_box xMax] [expr {min([$west_box yMin], [$east_box yMin])}] [$east_box xMin] $store_top]
+  }
 }
 
 # Keep-outs: no row within the halo of a macro, and a soft blockage in each channel
@@ -101,11 +136,11 @@ foreach inst $macros {
   check [expr {$crossing == 0}] "no row within $macro_halo um of [$inst getName] ($crossing)"
 }
 foreach channel $channel_boxes {
-  lassign $channel lx ux
+  lassign $channel lx ly ux uy
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box xMin] <= $lx && [$box xMax] >= $ux} {
+    if {[$blockage isSoft] && [$box xMin] <= $lx && [$box xMax] >= $ux && [$box yMin] <= $ly && [$box yMax] >= $uy} {
       set covered 1
     }
   }

@@ -2,7 +2,6 @@
 
 set check_name check_utilization
 source scripts/check_common.tcl
-set utilization_band {51.0 55.0}
 set planned_aspect 1.5
 set aspect_tolerance 0.01
 
@@ -36,7 +35,7 @@ puts [format "%s: cells %.1f um2, taps %.1f um2, macros %.1f um2, fill and decap
 
 # Utilization over the core
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-lassign $utilization_band low high
+lassign [lmap share $routed_utilization_band {expr {100.0 * $share}}] low high
 check [expr {$utilization >= $low && $utilization <= $high}] \
   [format "utilization %.2f%% of the %.1f um2 core, band %.0f%% to %.0f%%" $utilization $core_area $low $high]
 

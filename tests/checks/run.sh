@@ -58,6 +58,10 @@ expect_failure utilization_more_cells "check_utilization: FAIL utilization" chec
 edit narrow_rows "$layout" "$work/narrow_rows.def"
 expect_failure utilization_narrow_rows "from 3:2" check-utilization CHECK_LAYOUT="$work/narrow_rows.def"
 
+# Utilization: the base layout held to the compact derivative's band
+expect_failure utilization_compact_band "check_utilization: FAIL utilization" check-utilization CHECK_LAYOUT="$layout" \
+  FLOW_SETTINGS=flow/compact.tcl
+
 # Clock tree: run the layout as it is, which also extracts a routed one
 echo "run: clock_tree_as_is, for reference"
 make -s --no-print-directory CHECKS_DIR="$work/clock_tree_as_is" check-clock-tree CHECK_LAYOUT="$layout" > "$work/clock_tree_as_is.log" 2>&1
