@@ -1,43 +1,25 @@
 #!/usr/bin/env python3
 """Bad inputs for the own checks."""
 
-import argparse
 import re
 import sys
 from pathlib import Path
 
-
-def section(text, name):
-    """Return the start and end offsets of a DEF section's body."""
-    start = re.search(rf"^{name} \d+ ;\n", text, re.M)
-    end = re.search(rf"^END {name}\n", text, re.M)
-    if not start or not end:
-        sys.exit(f"bad_inputs: no {name} section")
-    return start.end(), end.start()
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import def_edit
 
 
-def add_components(text, master, count):
+def add_unplaced(text, master, count):
     """Add unplaced instances of one master."""
-    begin, end = section(text, "COMPONENTS")
-    total = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1)) + count
-    extra = "".join(f"    - bad_{master}_{index} {master} ;\n" for index in range(count))
-    text = text[:end] + extra + text[end:]
-    return re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {total} ;", text, count=1, flags=re.M)
+    return def_edit.add_components(text, [f"    - bad_{master}_{index} {master} ;\n" for index in range(count)])
 
 
 def more_cells(text):
-    return add_components(text, "BUFx2_ASAP7_75t_R", 20000)
+    return add_unplaced(text, "BUFx2_ASAP7_75t_R", 20000)
 
 
 def more_decap(text):
-    return add_components(text, "DECAPx10_ASAP7_75t_R", 20000)
-
-
-def slvt(text):
-    """Turn every LVT and RVT cell into its SLVT twin."""
-    begin, end = section(text, "COMPONENTS")
-    body = re.sub(r" ((?!TAPCELL)\w+)_ASAP7_75t_(?:R|L) ", r" \1_ASAP7_75t_SL ", text[begin:end])
-    return text[:begin] + body + text[end:]
+    return add_unplaced(text, "DECAPx10_ASAP7_75t_R", 20000)
 
 
 def narrow_rows(text):
@@ -45,14 +27,9 @@ def narrow_rows(text):
     return re.sub(r"^(ROW .* DO )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) * 9 // 10}", text, flags=re.M)
 
 
-def net_statements(text):
-    begin, end = section(text, "NETS")
-    return begin, end, re.split(r"(?<=;)\n(?=    - )", text[begin:end])
-
-
 def clock_shortcut(text):
     """Move one flop's clock pin from its tree leaf onto the root net at the port."""
-    begin, end, statements = net_statements(text)
+    statements = def_edit.net_statements(text)
     flops = set(re.findall(r"^    - (\S+) SDFH\w+ ", text, re.M))
     root = next(index for index, statement in enumerate(statements) if statement.startswith("    - clk ("))
     for index, statement in enumerate(statements):
@@ -63,28 +40,25 @@ def clock_shortcut(text):
                 statements[index] = statement.replace(f"( {name} CLK )", "", 1)
                 statements[root] = statements[root].replace("( PIN clk )", f"( PIN clk ) ( {name} CLK )", 1)
                 print(f"bad_inputs: {name}/CLK moved onto net clk")
-                return text[:begin] + "\n".join(statements) + text[end:]
+                return def_edit.replace_nets(text, statements)
     sys.exit("bad_inputs: no flop clock pin off the root net")
 
 
 def signal_on_m8(text):
     """Give one signal net a wire on M8."""
-    begin, end, statements = net_statements(text)
+    statements = def_edit.net_statements(text)
     for index, statement in enumerate(statements):
         if statement.startswith("    - det_tvalid "):
             statements[index] = statement[:-1].rstrip() + "\n      + ROUTED M8 ( 100000 100000 ) ( 110000 * ) ;"
-            return text[:begin] + "\n".join(statements) + text[end:]
+            return def_edit.replace_nets(text, statements)
     sys.exit("bad_inputs: no net det_tvalid")
 
 
 def supply_pin_m8(text):
     """Move the first VDD pin shape down to M8."""
-    begin, end = section(text, "PINS")
-    body = text[begin:end]
-    start = body.index("    - VDD ")
-    layer = body.index("+ LAYER M9", start)
-    body = body[:layer] + "+ LAYER M8" + body[layer + len("+ LAYER M9"):]
-    return text[:begin] + body + text[end:]
+    begin, end = def_edit.section(text, "PINS")
+    layer = text.index("+ LAYER M9", text.index("    - VDD ", begin, end), end)
+    return text[:layer] + "+ LAYER M8" + text[layer + len("+ LAYER M9"):]
 
 
 def scan_enable_cut(text):
@@ -140,7 +114,7 @@ def irq_reset(text):
 EDITS = {
     "more_cells": more_cells,
     "more_decap": more_decap,
-    "slvt": slvt,
+    "slvt": def_edit.to_slvt,
     "narrow_rows": narrow_rows,
     "clock_shortcut": clock_shortcut,
     "signal_on_m8": signal_on_m8,
@@ -153,19 +127,5 @@ EDITS = {
 }
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("edit", choices=sorted(EDITS))
-    parser.add_argument("source")
-    parser.add_argument("target")
-    arguments = parser.parse_args()
-    text = Path(arguments.source).read_text()
-    edited = EDITS[arguments.edit](text)
-    if edited == text:
-        sys.exit(f"bad_inputs: {arguments.edit} changed nothing in {arguments.source}")
-    Path(arguments.target).write_text(edited)
-    print(f"bad_inputs: wrote {arguments.target} ({arguments.edit})")
-
-
 if __name__ == "__main__":
-    main()
+    def_edit.make_bad_input(__doc__, EDITS)

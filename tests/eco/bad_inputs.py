@@ -1,21 +1,15 @@
 #!/usr/bin/env python3
 """Bad inputs for the ECO checks."""
 
-import argparse
 import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import def_edit
+
 SITE = 54
 COMPONENT = re.compile(r"^    - (\S+) (\S+) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$", re.M)
-
-
-def section(text, name):
-    start = re.search(rf"^{name} \d+ ;\n", text, re.M)
-    end = re.search(rf"^END {name}\n", text, re.M)
-    if not start or not end:
-        sys.exit(f"bad_inputs: no {name} section")
-    return start.end(), end.start()
 
 
 def is_logic(master):
@@ -24,19 +18,16 @@ def is_logic(master):
 
 def add_buffers(text, count):
     """Add placed buffers beside the first logic cell."""
-    begin, end = section(text, "COMPONENTS")
+    begin, end = def_edit.section(text, "COMPONENTS")
     first = next(match for match in COMPONENT.finditer(text, begin, end) if is_logic(match.group(2)))
     x, y, orient = first.group(4), first.group(5), first.group(6)
-    extra = "".join(f"    - eco_extra_{index} BUFx2_ASAP7_75t_R + PLACED ( {x} {y} ) {orient} ;\n" for index in range(count))
-    total = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1)) + count
-    text = text[:end] + extra + text[end:]
+    extra = [f"    - eco_extra_{index} BUFx2_ASAP7_75t_R + PLACED ( {x} {y} ) {orient} ;\n" for index in range(count)]
     print(f"bad_inputs: {count} buffers added")
-    return re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {total} ;", text, count=1, flags=re.M)
+    return def_edit.add_components(text, extra)
 
 
 def move_cells(text, count):
     """Move the first logic cells one site to the right."""
-    begin, end = section(text, "COMPONENTS")
     moved = 0
 
     def shift(match):
@@ -45,16 +36,14 @@ def move_cells(text, count):
             return match.group(0)
         moved += 1
         return match.group(0).replace(f"( {match.group(4)} {match.group(5)} )", f"( {int(match.group(4)) + SITE} {match.group(5)} )")
-    body = COMPONENT.sub(shift, text[begin:end])
+    text = def_edit.edit_section(text, "COMPONENTS", lambda body: COMPONENT.sub(shift, body))
     print(f"bad_inputs: {moved} cells moved one site")
-    return text[:begin] + body + text[end:]
+    return text
 
 
 def faster_vt(text, count):
     """Turn every RVT and LVT logic cell into its SLVT twin, in place."""
-    begin, end = section(text, "COMPONENTS")
-    body = re.sub(r"^(    - \S+ (?!TAPCELL)\w+)_ASAP7_75t_(?:R|L) ", r"\1_ASAP7_75t_SL ", text[begin:end], flags=re.M)
-    return text[:begin] + body + text[end:]
+    return def_edit.to_slvt(text)
 
 
 def faster_vt_netlist(text, count):
@@ -64,40 +53,31 @@ def faster_vt_netlist(text, count):
 
 def move_root(text, count):
     """Move the clock root buffer five sites to the right."""
-    begin, end = section(text, "COMPONENTS")
-    match = re.search(r"^    - clk_root_buffer \S+ \+ PLACED \( (\d+) (\d+) \)", text[begin:end], re.M)
-    if not match:
-        sys.exit("bad_inputs: no clk_root_buffer")
-    start = begin + match.start(1)
+    text, _ = def_edit.shift_number(text, "COMPONENTS", r"^    - clk_root_buffer \S+ \+ PLACED \( (?P<number>\d+) (\d+) \)",
+                                    5 * SITE, "no clk_root_buffer")
     print("bad_inputs: clk_root_buffer moved by five sites")
-    return text[:start] + str(int(match.group(1)) + 5 * SITE) + text[begin + match.end(1):]
+    return text
 
 
 def reroute_trunk(text, count):
     """Move the first wire of the trunk net behind the first trunk buffer one track up."""
-    begin, end = section(text, "NETS")
-    match = re.search(r"^    - clknet_0_clk .*?\n      \+ ROUTED (M\d) (?:TAPER )?\( (\d+) (\d+) \)", text[begin:end], re.M)
-    if not match:
-        sys.exit("bad_inputs: no routed net clknet_0_clk")
-    start = begin + match.start(3)
+    text, _ = def_edit.shift_number(text, "NETS", r"^    - clknet_0_clk .*?\n      \+ ROUTED (M\d) (?:TAPER )?\( (\d+) (?P<number>\d+) \)",
+                                    36, "no routed net clknet_0_clk")
     print("bad_inputs: first wire of clknet_0_clk moved")
-    return text[:start] + str(int(match.group(3)) + 36) + text[begin + match.end(3):]
+    return text
 
 
 def move_macro(text, count):
     """Move the first SRAM by one micron."""
-    begin, end = section(text, "COMPONENTS")
-    match = re.search(r"^    - (\S+) fakeram\w+ \+ FIXED \( (\d+) (\d+) \)", text[begin:end], re.M)
-    if not match:
-        sys.exit("bad_inputs: no SRAM")
-    start = begin + match.start(2)
+    text, match = def_edit.shift_number(text, "COMPONENTS", r"^    - (\S+) fakeram\w+ \+ FIXED \( (?P<number>\d+) (\d+) \)",
+                                        1000, "no SRAM")
     print(f"bad_inputs: {match.group(1)} moved by one micron")
-    return text[:start] + str(int(match.group(2)) + 1000) + text[begin + match.end(2):]
+    return text
 
 
 def drop_strap(text, count):
     """Drop the first M5 strap of VDD."""
-    begin, end = section(text, "SPECIALNETS")
+    begin, end = def_edit.section(text, "SPECIALNETS")
     body = text[begin:end]
     match = re.search(r"\n      NEW M5 120 \+ SHAPE STRIPE \( \d+ \d+ \) \( \d+ \d+ \)", body)
     if not match:
@@ -106,43 +86,41 @@ def drop_strap(text, count):
     return text[:begin] + body[:match.start()] + body[match.end():] + text[end:]
 
 
-def clock_nets(text):
-    """Give each clock net its name, its statement's span and its connections."""
-    begin, end = section(text, "NETS")
-    found = []
-    for match in re.finditer(r"^    - (\S+) (.*?) ;\n", text[begin:end], re.M | re.S):
-        head = match.group(2).split("\n      + ")[0]
-        if "+ USE CLOCK" in match.group(2):
-            found.append((match.group(1), begin + match.start(), begin + match.end(), re.findall(r"\( (\S+) (\S+) \)", head)))
+def clock_nets(statements):
+    """Give each clock net its place among the net statements and its connections."""
+    found = {}
+    for index, statement in enumerate(statements):
+        name, _, rest = statement[len("    - "):].partition(" ")
+        if "+ USE CLOCK" in rest:
+            found[name] = (index, re.findall(r"\( (\S+) (\S+) \)", rest.split("\n      + ")[0]))
     return found
 
 
 def clock_sink(text):
     """Find the first flop clocked from a clock net, that net and the net above its driver."""
-    found = clock_nets(text)
-    for name, _, _, pins in found:
+    found = clock_nets(def_edit.net_statements(text))
+    for name, (_, pins) in found.items():
         sink = next((inst for inst, pin in pins if pin == "CLK"), None)
         driver = next((inst for inst, pin in pins if pin == "Y"), None)
         if sink and driver:
-            above = next((other for other, _, _, others in found if (driver, "A") in others), None)
+            above = next((other for other, (_, others) in found.items() if (driver, "A") in others), None)
             return sink, name, above
     sys.exit("bad_inputs: no flop on a clock net")
 
 
 def add_sink(text, net, sink):
     """Place a new flop on the given flop and hang its clock pin on the given net."""
-    begin, end = section(text, "COMPONENTS")
+    begin, end = def_edit.section(text, "COMPONENTS")
     match = re.search(rf"^    - {re.escape(sink)} (\S+) \+ (?:PLACED|FIXED) (\( -?\d+ -?\d+ \) \S+) ;$", text[begin:end], re.M)
     if not match:
         sys.exit(f"bad_inputs: no placed component {sink}")
-    flop = f"    - eco_sink_0 {match.group(1)} + PLACED {match.group(2)} ;\n"
-    text = text[:end] + flop + text[end:]
-    total = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1)) + 1
-    text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {total} ;", text, count=1, flags=re.M)
-    statement = next(start for name, start, _, _ in clock_nets(text) if name == net)
-    start = statement + len(f"    - {net}")
+    text = def_edit.add_components(text, [f"    - eco_sink_0 {match.group(1)} + PLACED {match.group(2)} ;\n"])
+    statements = def_edit.net_statements(text)
+    index, _ = clock_nets(statements)[net]
+    head = f"    - {net}"
+    statements[index] = head + " ( eco_sink_0 CLK )" + statements[index][len(head):]
     print(f"bad_inputs: new flop eco_sink_0 ({match.group(1)}) clocked from {net}")
-    return text[:start] + " ( eco_sink_0 CLK )" + text[start:]
+    return def_edit.replace_nets(text, statements)
 
 
 def sink_on_leaf(text, count):
@@ -162,10 +140,11 @@ def sink_above_leaves(text, count):
 def drop_sink(text, count):
     """Take the first clocked flop's clock pin off its leaf net."""
     sink, leaf, _ = clock_sink(text)
-    _, start, end, _ = next(net for net in clock_nets(text) if net[0] == leaf)
-    statement = text[start:end]
+    statements = def_edit.net_statements(text)
+    index, _ = clock_nets(statements)[leaf]
+    statements[index] = statements[index].replace(f" ( {sink} CLK )", "", 1)
     print(f"bad_inputs: {sink}/CLK taken off {leaf}")
-    return text[:start] + statement.replace(f" ( {sink} CLK )", "", 1) + text[end:]
+    return def_edit.replace_nets(text, statements)
 
 
 def swap_gate(text, count):
@@ -193,20 +172,5 @@ EDITS = {
 }
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("edit", choices=sorted(EDITS))
-    parser.add_argument("source")
-    parser.add_argument("target")
-    parser.add_argument("--count", type=int, default=1)
-    arguments = parser.parse_args()
-    text = Path(arguments.source).read_text()
-    edited = EDITS[arguments.edit](text, arguments.count)
-    if edited == text:
-        sys.exit(f"bad_inputs: {arguments.edit} changed nothing in {arguments.source}")
-    Path(arguments.target).write_text(edited)
-    print(f"bad_inputs: wrote {arguments.target} ({arguments.edit})")
-
-
 if __name__ == "__main__":
-    main()
+    def_edit.make_bad_input(__doc__, EDITS, counted=True)
