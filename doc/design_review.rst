@@ -7,7 +7,10 @@ set of cases, found by reading the plan and the requirements, was worked
 through in the same way. The table keeps each failing case, its severity, the
 fix now in the specification (or the reason for none) and the test or run that
 covers it. Rows DR-14 onwards were found while writing the specification and
-the interface, and rows R2-1 to R2-4 come from the second set of cases.
+the interface, and rows R2-1 to R2-4 come from the second set of cases. Rows
+CD-1 onwards come from the review of the compact derivative's floorplan and
+clocking, by a reviewer who had only the requirements, the plan and that
+section.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +176,63 @@ the interface, and rows R2-1 to R2-4 come from the second set of cases.
        takes them in the same cycle
      - Bench run ``core_reset`` and an assertion that ``axil_awready`` and
        ``axil_wready`` rise together
+   * - CD-1
+     - Rows are cut only within the 2.16 um halo, so rows remain in every
+       channel (8.22 of 12.54 um for the weights, 2.72 of 7.04 um for the row
+       buffers, 1.69 of 6.01 um for the store), and a soft blockage binds only
+       the global placer. Hold buffers on the SRAM inputs (about 50 ps at
+       every corner) take the M3 that the channels rely on, and without M3 a
+       weight channel needs 14.34 um. A trial layout had 609 cells in the
+       channels, though it routed clean
+     - High
+     - Not adopted. Run 16 dropped the channels' rows, and the SRAM input
+       buffers then crowded the weight channel's mouth, one M4 edge over at
+       global route. Run 15 keeps the rows and soft blockages, with about 600
+       buffers in the channels, and routes with no overflow and no violation
+     - Global route overflow and detailed route violations of runs 15 and 16
+   * - CD-2
+     - The south pin span was left open, so detection pins may land under the
+       store pair and their wires run over the banks
+     - Medium
+     - With a store pair, the floorplan keeps the south pins to x 2.16 to
+       200.29 um, west of the west store bank's halo
+     - The project's floorplan check, south pins west of the store pair
+   * - CD-3
+     - A stop band of 64% to 70% expected utilization passes netlists of 6,058
+       to 6,406 um2 of scan cells, which route below 65% at the planned growth
+     - Low
+     - Band 65% to 70%, or 6,406 to 8,148 um2 of scan cells
+     - The floorplan stage's stop, seen failing on a bad band in the
+       floorplan tests
+   * - CD-4
+     - The root at x = 102.30 um is not midway between the far sinks (228.0
+       and 204.9 um away), and x = 113.77 um would give 216.5 um to both. The
+       skew estimate counted the trunk, which every sink shares
+     - Low
+     - The root keeps the base's rule, which the flow shares with the 1.x
+       levels. The skew estimate rests on the root-to-sink spread, 228.0 um
+       against 240.9 um in the base
+     - The project's clock tree check, insertion and skew at the slow corner
+       on the routed layout
+   * - CD-5
+     - Pins on M4 tracks rest on the M4 track offset, which was not stated
+     - Low
+     - Stated. Pin centres lie 0.012 um modulo 0.048 um above the macro's
+       lower edge, and the tracks start at 0.012 um with a 0.048 um pitch, so
+       macros at y = 78.000 um have their pins on tracks
+     - Detailed routing's pin access, 0 violations
+   * - CD-6
+     - The channel count subtracts no M5 power strap, though a pair crosses
+       every 5.4 um
+     - Low
+     - A pair takes 8 tracks. A weight channel loses 16 of its 106 spare
+       tracks, a row buffer channel 8 of 86
+     - Global route overflow of run 15
+   * - CD-7
+     - The four registers not swapped were called the synchronizers' first
+       stages, and the gap from row buffer bank 3 to weight bank 0 was given
+       as the base's 0.1 um
+     - Low
+     - Corrected to both stages of both reset synchronizers, and to 0.452 um
+       (the row's gaps total 0.72 um)
+     - None needed

@@ -9,7 +9,8 @@ one flat block in ASAP7 with 11 SRAM macros, signed off at 1.08 GHz
 (925.926 ps), and a timing ECO on the routed database takes it to 1.125 GHz
 (888.889 ps). What is seen at the ports and registers is in the interface
 document. This page describes the units, their pipelines, the memories, the
-clocks and the floorplan.
+clocks and the floorplan. The last section gives the floorplan and clocking of
+the compact derivative, a smaller level of release 1.1.
 
 Data flow
 ---------
@@ -491,3 +492,460 @@ and 98.65% of branches.
        check, run 10): cells 7,659 um2, taps 164 um2 and macros
        17,863 um2. Sign-off's cell area figure (7,658.7 um2) leaves the taps
        out, so it gives 52.9% with the macros alone
+
+Compact derivative
+------------------
+
+The compact derivative is a smaller level of release 1.1 for a cost-reduced
+chip, signed off as ``arcus_det_compact``. It has release 1.1's function and
+ports, its pins on the same edges, the same 11 macros and grid pitches, and
+the same limits. It is synthesized and laid out at 888.889 ps (1.125 GHz) and
+signed off there with no timing ECO. The port budgets are fractions of the
+period, so timing at 888.889 ps also covers the 1.08 GHz mode. Its settings
+are read over the base's, and this section derives the ones that differ.
+Coordinates are in um from the die's southwest corner, and the core starts at
+2.16 um on both axes.
+
+Outline
+~~~~~~~
+
+The die may cover at most 42,000 um2, and the routed design must fill 65% or
+more of a 3:2 core, counted as in the base. A trial synthesis of release
+1.1's sources at 888.889 ps gave 45,882 cells and 8,637 registers. Its
+standard cells cover 6,595.5 um2, and the scan swap replaces 8,633 DFFHQN
+flip-flops by their SDFH twins at 0.0729 um2 more each (the other four
+registers are both stages of both reset synchronizers), so the floorplan
+counts 7,224.8 um2 of scan cells. The macros cover 17,863.3 um2. The core
+height must be a whole number of 8-row groups (2.16 um, the least common
+multiple of the 0.27 um row and the 0.048 um M4 pitch), so that the macros
+flush with the top edge have their pins on M4 tracks. The platform's M4
+tracks start at y = 0.012 um with a 0.048 um pitch. Every macro pin centre
+lies 0.012 um plus a whole number of pitches above the macro's lower edge
+(0.060 + 0.144k um on the row buffers). A macro whose lower edge lies on a
+multiple of 0.048 um, as 78.000, 25.920 and 2.160 um do, therefore has its
+pins on tracks. The width must be a whole number of 0.054 um sites.
+
+The expected utilization is (scan cell area x 1.10 + macro area) / core area,
+as in the base. The core was chosen to hold 65% even if the netlist does not
+grow at all. That allows (7,224.8 + 17,863.3) / 0.65 = 38,597 um2, or a 3:2
+core 160.41 um high. Rounded down to 74 groups the height is 159.84 um, and
+1.5 times that is 239.76 um, which is 4,440 sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Core (um)
+     - Area (um2)
+     - No growth
+     - 10% growth
+     - Growth that reaches 65%
+   * - 239.76 x 159.84 (74 groups)
+     - 38,323
+     - 65.46%
+     - 67.35%
+     - None needed
+   * - 243.00 x 162.00 (75 groups)
+     - 39,366
+     - 63.73%
+     - 65.57%
+     - 6.9%
+
+The next size up meets 65% only if the netlist grows by 6.9% or more between
+the floorplan and the routed layout. The base grew by 9.4% (7,150 um2 of scan
+cells to 7,823 um2 of routed cells and taps). With that core the 65% target
+would depend on how much repair adds at the shorter period, so it was not
+taken. If the routed cells and taps come to release 1.1's 7,849 um2 (run 14),
+the chosen core is 67.1% full. The floorplan stops with an error when a
+netlist's expected utilization leaves 65% to 70%, which is outside 6,406 to
+8,148 um2 of scan cells. A smaller netlist would route below 65% at the
+planned growth of 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Outline
+     - Value
+   * - Core
+     - 239.76 x 159.84 um (3:2), 592 rows of 4,440 sites, 38,323 um2
+   * - Die
+     - 244.08 x 164.16 um, 2.16 um margin all round
+   * - Die area
+     - 40,068 um2, 4.6% under the limit of 42,000 um2 and 20.1% less than
+       release 1.x's 50,167 um2
+   * - Expected utilization
+     - 67.35% of the core at 10% growth, 65.46% with none
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The north row keeps the base's order. The four row buffers stand in facing
+pairs in the northwest and the four weight banks in facing pairs in the
+northeast, all flush with the top edge. In each pair the west macro is MY
+and the east one R0, so that both have their pins on the channel between
+them. The eight macros are 199.88 um wide together, which leaves 39.88 um of
+the core's width for four channels and the gaps. The base's channels of 10
+and 15 um would take 50 um.
+
+Half the pins of a facing pair leave through the channel's mouth, and the
+rest climb over the macros on M6 and M7, as in the base. For a weight pair
+the mouth carries the 256-bit read of each bank toward the MAC array below.
+For a row buffer pair it carries the 128-bit read of each bank toward the
+feeder. The base counted only M5 and M7 in a channel. In the compact, soft
+blockages keep the placer out of the channels, so M3 counts as well, and a
+channel holds 27.8 + 20.8 + 15.6 = 64.2 vertical tracks per um
+(pitches 0.036, 0.048 and 0.064 um). A channel must therefore be as wide as one
+macro's signal pins divided by 64.2 tracks per um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Pair
+     - Signal pins per macro
+     - Needed, M3, M5 and M7 (um)
+     - Needed, M5 and M7 only (um)
+     - Channel (um)
+     - Tracks
+   * - Row buffers, fakeram_256x128
+     - 267
+     - 4.16
+     - 7.32
+     - 7.0, built 7.04
+     - 452
+   * - Weights, fakeram7_256x256
+     - 523
+     - 8.14
+     - 14.34
+     - 12.5, built 12.54
+     - 806
+   * - Store, fakeram7_128x64
+     - 138
+     - 2.15
+     - 3.79
+     - 6.0, built 6.01
+     - 386
+
+Each channel is widened to the next site. The weight channels keep 54% over
+their need and the row buffer channels 69%. With the share of each layer
+that the router holds back (30% of M3, 20% of M5 and 10% of M7) they need
+10.4 and 5.3 um, still inside the channels. The narrower channels depend on
+M3. Counted on M5 and M7 alone, as in the base, the weights would need
+14.34 um and the row buffers 7.32 um.
+
+The core's M5 power straps cross the channels too. A pair is two 0.12 um
+straps 0.072 um apart, and with the 0.024 um spacing on both sides it takes
+0.36 um, or 8 M5 tracks. The table subtracts the straps from each channel's
+margin, counted in tracks over the need after the router's held-back shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Channel
+     - Margin (tracks)
+     - Strap pairs
+     - Tracks lost
+     - Margin left
+   * - Row buffers
+     - 86
+     - 1
+     - 8
+     - 78
+   * - Weights
+     - 106
+     - Up to 2
+     - 16
+     - 90
+   * - Store
+     - 163
+     - 1
+     - 8
+     - 155
+
+Within the row buffers and within the weights the pairs keep the base's
+0.1 um gap, rounded up to whole sites. The weights are placed from the east
+edge, so row buffer bank 3 and weight bank 0 stand 0.452 um apart. The gaps
+of the north row add up to 0.72 um.
+
+The base stacked the store banks and the table up the east edge, which takes
+21.6 + 2.16 + 21.6 + 2.16 + 42.0 = 89.52 um. The band below the north row is
+159.84 - 84 = 75.84 um high, so the stack no longer fits. The store banks
+stand side by side at the southeast corner as a facing pair, the west one
+MY and the east one R0 flush with the east edge, across a 6.0 um channel
+that opens north. The table stands R0 on the east edge, 2.16 um above them
+on an M4 track, so the east column takes 65.76 um and leaves 10.08 um below
+the north row. The table below gives every macro's place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 16 28
+
+   * - Macro
+     - Master
+     - Orientation
+     - Lower left corner (um)
+   * - Row buffer bank 0
+     - fakeram_256x128
+     - MY
+     - 2.160, 78.000
+   * - Row buffer bank 1
+     - fakeram_256x128
+     - R0
+     - 25.920, 78.000
+   * - Row buffer bank 2
+     - fakeram_256x128
+     - MY
+     - 42.768, 78.000
+   * - Row buffer bank 3
+     - fakeram_256x128
+     - R0
+     - 66.528, 78.000
+   * - Weight bank 0
+     - fakeram7_256x256
+     - MY
+     - 83.700, 78.000
+   * - Weight bank 1
+     - fakeram7_256x256
+     - R0
+     - 129.492, 78.000
+   * - Weight bank 2
+     - fakeram7_256x256
+     - MY
+     - 162.864, 78.000
+   * - Weight bank 3
+     - fakeram7_256x256
+     - R0
+     - 208.656, 78.000
+   * - Store bank 0
+     - fakeram7_128x64
+     - MY
+     - 202.446, 2.160
+   * - Store bank 1
+     - fakeram7_128x64
+     - R0
+     - 225.180, 2.160
+   * - Table
+     - fakeram7_256x32
+     - R0
+     - 233.550, 25.920
+
+The logic lies in the band below the north row. Ingress and AXI4-Lite sit in
+the west beside their pins, and the sequencer and feeder under the row
+buffers' mouths, on the pixel path. The MAC array and the requantizer sit
+under the weights, and the decoder and suppression in the east, around the
+table and the store pair and toward the south output.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut within a 2.16 um halo of each macro. That leaves rows inside
+every channel, 8.22 um wide in a weight channel, 2.72 um in a row buffer
+channel and 1.69 um in the store channel. A soft blockage covers each
+channel and a mouth of 10 um below it, or above it for the store channel,
+and keeps the global placer out. Repair may still put a buffer in a
+channel, where it takes some of the channel's M3 and draws its net in
+through the mouth rather than over the macro. Dropping the channels' rows
+was tried (run 16) and pushed the SRAM input buffers into the mouths, where
+the weight channel's mouth ran out of M4. With the rows kept (run 15) about
+600 buffers stand in the channels, global routing ends with no overflow and
+detailed routing with no violation, so the rows stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Soft blockage
+     - x (um)
+     - y (um)
+   * - Row buffer banks 0 and 1
+     - 18.88 to 25.92
+     - 68.00 to 162.00
+   * - Row buffer banks 2 and 3
+     - 59.49 to 66.53
+     - 68.00 to 162.00
+   * - Weight banks 0 and 1
+     - 116.95 to 129.49
+     - 68.00 to 162.00
+   * - Weight banks 2 and 3
+     - 196.11 to 208.66
+     - 68.00 to 162.00
+   * - Store banks
+     - 219.17 to 225.18
+     - 2.16 to 33.76
+
+Along the east edge 5.76 um of rows remain between the table's halo and the
+north row's. The halos of the table and the store banks overlap across their
+2.16 um gap, so no row lies between them.
+
+Pins
+~~~~
+
+The ports are release 1.1's 258 pins, on the base's edges and layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 8 42
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span
+   * - ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``
+     - 4
+     - West
+     - M4
+     - y 2.16 to 22.16 um, the lowest 20 um of the core, 417 tracks
+   * - ``pix_*`` (36), ``axil_*`` (115)
+     - 151
+     - West
+     - M4
+     - y 22.16 to 75.84 um, up to the halo under the north row, 1,118
+       tracks
+   * - ``det_*`` (67), ``scan_*`` (35), ``test_mode``
+     - 103
+     - South
+     - M5
+     - x 2.16 to 200.29 um, west of the west store bank's halo, 4,128
+       tracks
+
+The west span is 53.68 um against 73.12 um in the base (1,523 tracks), and
+it still holds seven M4 tracks for every pixel and AXI4-Lite pin. The store
+pair and its halos take the east 41.6 um of the south edge. A pin under the
+store pair would reach the logic only over the banks, so whenever the store
+banks stand as a pair the floorplan keeps the south pins to the 198.1 um
+west of them.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's, with the same straps, pitches and offsets, the M7
+straps over each SRAM, and the same array power for each macro. Across the
+244.08 um die the M9 straps give 22 ``VDD`` and 23 ``VSS`` pins (25 of each
+in the base). Each store bank keeps two M7 strap pairs and the table one.
+
+The compact runs the same logic at the same rates, so its power is taken to
+be the 1.x figures on 20.1% less area. The block is fed at every M9 strap
+and the straps keep their pitch, so the static drop follows the current
+drawn per unit area. The estimate scales the 1.x drop by the ratio of the
+power densities, 1.252.
+
+.. list-table:: Power and static drop, 1.x from sign-off and the compact estimated
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.x ECO, 1.125 GHz (run 12)
+     - Compact, 1.125 GHz, estimate
+     - 1.x base, 1.08 GHz (run 10)
+     - Compact, 1.08 GHz, estimate
+   * - Power, workload
+     - 77.2 mW
+     - 77.2 mW
+     - 75.3 mW
+     - 75.3 mW
+   * - Power density
+     - 1.54 W/mm2
+     - 1.93 W/mm2
+     - 1.50 W/mm2
+     - 1.88 W/mm2
+   * - Drop, ``VDD``
+     - 0.86%
+     - 1.08%
+     - 0.84%
+     - 1.05%
+   * - Drop, ``VSS``
+     - 0.80%
+     - 1.00%
+     - 0.77%
+     - 0.96%
+
+The logic band's own density rises more than the block's, by 48%, since its
+area falls from 30,349 to 20,460 um2 while the SRAMs keep their power and
+their local straps. If the whole 1.x drop rose by that factor, the estimate
+would be 1.28% on ``VDD`` and 1.19% on ``VSS``. Either way the drop is
+estimated at well under half the 3% budget. Only the derivative's own
+sign-off figure counts against the limit.
+
+Clock
+~~~~~
+
+The clock tree is built as in the base. The trunk runs on M6 and M7 under
+the double-width rule from the ``clk`` pin to a root buffer at the middle of
+the logic band, and the tree builder works below the root. The root stands
+where the base's rule puts it, halfway between the core's west edge and the
+westmost macro outside the north row, and halfway up the band below the
+north row. In the compact that macro is the west store bank, so the root
+stands at 102.30, 40.08 um. SRAM clock pins hang on the register tree next to
+their nearest leaf.
+
+The farthest sinks are the SRAM clock pins at the top of the north row. In
+the base the root sat at 128.25, 49.80 um, midway between the northwest row
+buffer's clock pin and the northeast weight bank's, which lie 240.7 and
+240.9 um from it. The compact's store pair pulls the root west, so the
+northeast weight bank's pin becomes the farthest sink by a clear margin
+(228.0 um against 204.9 um for row buffer bank 0). A root midway between
+those two pins, at x = 113.77 um, would be about 216.5 um from both. The
+root keeps the base's rule all the same, because the flow shares that rule
+with the 1.x levels. The distances below are Manhattan, with the ``clk`` pin
+at the middle of its 20 um span.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - 1.x
+     - Compact
+   * - ``clk`` pin to root buffer
+     - 165.8 um
+     - 130.2 um
+   * - Root buffer to farthest sink
+     - 240.9 um (weight bank 3, row buffer bank 0 at 240.7 um)
+     - 228.0 um (weight bank 3)
+   * - ``clk`` pin to farthest sink
+     - 406.8 um
+     - 358.2 um
+   * - Insertion at the slow corner
+     - 235.0 ps (own check, run 10)
+     - About 220 ps, estimate
+   * - Skew at the slow corner
+     - 39.8 ps (own check, run 10)
+     - About 40 ps, estimate
+
+The path to the farthest sink is 12% shorter. If insertion scaled with that
+path it would fall to 207 ps, but part of it is the delay of the tree's
+levels, which stay because the sink count is the same. Insertion is
+therefore estimated at about 220 ps, against the limit of 350 ps. The trunk
+is shared by every sink, so it adds to insertion and cancels in skew. Skew
+follows the spread of the paths from the root to the sinks, which reach from
+the registers beside the root to weight bank 3 at 228.0 um, against 240.9 um
+in the base. The skew is therefore estimated at about the base's 40 ps,
+against the limit of 80 ps.
+
+Memory paths
+~~~~~~~~~~~~
+
+The RTL is the same, so the suppression loop still takes nine cycles from
+the read of the last held candidate to the write of the outcome, and a box
+still takes 138 cycles. The store banks now sit in the corner of the band
+that holds the suppression logic, and both face one channel, so the reads of
+entry ``i`` from both banks leave through one mouth toward the IoU lanes. A
+store bit runs at most 31.6 um up the channel to the top of its mouth, and a
+bit of the west bank that climbs over it reaches the logic after 18.9 um.
+The loop's read and write stages thus carry only short wires, at the period
+of 888.9 ps that the RTL was pipelined for.
+
+A weight read runs down its channel as in the base, since the macros are the
+same. From the highest pin to the foot of the mouth a read bit crosses about
+94 um. On M3, which the compact's channels add, that wire has nearly twice
+the resistance of M5, and its delay is estimated at about 25 ps against
+15 ps on M5.
+Either fits in the 400 ps that a macro read leaves for wire and one mux. The
+band under the weights is 75.84 um high (95.28 um in the base), so no MAC
+array row lies more than 75.84 um below a mouth. The two weight mouths stand
+79.2 um apart (81.6 um), which bounds the run from either read register to
+a pair register between them. The stages after the read are therefore
+shorter than in the base.

@@ -173,6 +173,11 @@ foreach bterm [$block getBTerms] {
     check [expr {$side eq "west"}] "$name on the $side edge, planned west"
   } else {
     check [expr {$side eq "south"}] "$name on the $side edge, planned south"
+    if {$store_channel > 0 && [llength $stores] == 2} {
+      set limit [expr {[[[lindex $stores 0] getBBox] xMin] - round($macro_halo * $dbu)}]
+      set pin_ux [[$bterm getBBox] xMax]
+      check [expr {$pin_ux <= $limit}] [format "%s at x %.2f um lies west of the store pair's halo at %.2f um" $name [um $pin_ux] [um $limit]]
+    }
   }
 }
 

@@ -40,6 +40,10 @@ signoff run signoff/arcus_det_r11.toml -j 4 --only design,bench,coverage,mutants
 r11_function=$!
 step flow make ci-flow
 step checks make check-tests
+
+# The compact derivative's floorplan and placement with its own checks, and sign-off's early checks on them
+step compact_floorplan make compact-check-floorplan
+step compact_early make compact-early
 step function_r11 wait "$r11_function"
 tail -n 12 build/ci/function_r11.run.log
 

@@ -146,6 +146,11 @@ elif wants compact; then
   expect_failure "compact layout, table 4.32 um lower, beside the east store bank" "$work/compact_table_low.def" \
     "FAIL $table stands above the store banks" $compact_settings
 
+  # Move the first detection pin under the store pair, 220 um from the west edge
+  sed -E '/^    - det_tdata\[0\] /,/PLACED/ s/\+ PLACED \( [0-9]+ /+ PLACED ( 220000 /' $compact > "$work/compact_pin_east.def"
+  expect_failure "compact layout, det_tdata[0] under the store pair" "$work/compact_pin_east.def" \
+    "FAIL det_tdata[0] at x 220.01 um lies west of the store pair's halo" $compact_settings
+
   expect_failure "compact layout, placed band of 70% to 75%" $compact \
     "FAIL utilization" tests/cases/inputs/floorplan/compact_high_band.tcl
 fi
