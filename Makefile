@@ -154,8 +154,9 @@ $(PICTURE): $(STAMPS)/picture.sha256
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail $(@D)/picture.log; exit 1)
 
 # Small picture of the routed layout for the README, committed
+DOC_PICTURE := doc/images/arcus_det_routed.png
 doc-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/images/arcus_det_routed.png PICTURE_RESOLUTION=0.43 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(DOC_PICTURE) PICTURE_RESOLUTION=0.43 \
 	  openroad -exit flow/picture.tcl > $(FLOW)/picture/doc_picture.log 2>&1 || (tail $(FLOW)/picture/doc_picture.log; exit 1)
 
 # Picture of the routed layout
@@ -210,19 +211,21 @@ signoff-1.0: final picture-final eco views views-insertion eco-views
 	$(MAKE) -k checks eco-checks views-check eco-views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det || status=1; \
 	exit $$status
 
-# Release 1.1: the functional ECO on the 1.0 base and the timing ECO on its result, with their proofs, checks and
-# views, both whole sign-off runs side by side, then the own checks and the views' read-back. R11_ and
-# R11_ECO_SIGNOFF_FLAGS pass flags to one revision alone.
+# Release 1.2: the 1.1 revisions (the functional ECO on the 1.0 base and the timing ECO on its result) and the
+# compact derivative, with their proofs, checks and views, the three whole sign-off runs side by side, then the own
+# checks and the views' read-back. R11_, R11_ECO_ and COMPACT_SIGNOFF_FLAGS pass flags to one level alone.
 R11_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 R11_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views
+COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views compact-flow compact-views
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	signoff run signoff/arcus_det_r11.toml -j 4 $(R11_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_r11 > $(SIGNOFF_DIR)/arcus_det_r11.log 2>&1 & base=$$!; \
 	signoff run signoff/arcus_det_eco_r11.toml -j 4 $(R11_ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_eco_r11 > $(SIGNOFF_DIR)/arcus_det_eco_r11.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat $(SIGNOFF_DIR)/arcus_det_r11.log $(SIGNOFF_DIR)/arcus_det_eco_r11.log; \
-	$(MAKE) -k r11-checks r11-views-check r11-eco-views-check || status=1; \
+	signoff run signoff/arcus_det_compact.toml -j 4 $(COMPACT_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_compact > $(SIGNOFF_DIR)/arcus_det_compact.log 2>&1 & compact=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$compact || status=1; \
+	cat $(SIGNOFF_DIR)/arcus_det_r11.log $(SIGNOFF_DIR)/arcus_det_eco_r11.log $(SIGNOFF_DIR)/arcus_det_compact.log; \
+	$(MAKE) -k r11-checks r11-views-check r11-eco-views-check compact-checks compact-views-check || status=1; \
 	exit $$status
 
 include eco/eco.mk

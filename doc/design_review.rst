@@ -182,14 +182,14 @@ section.
        buffers, 1.69 of 6.01 um for the store), and a soft blockage binds only
        the global placer. Hold buffers on the SRAM inputs (about 50 ps at
        every corner) take the M3 that the channels rely on, and without M3 a
-       weight channel needs 14.34 um. A trial layout had 609 cells in the
-       channels, though it routed clean
+       weight channel needs 14.34 um. Run 18 has 607 cells in the channels,
+       375 of them buffers and inverters, though it routed clean
      - High
-     - Not adopted. Run 16 dropped the channels' rows, and the SRAM input
+     - Not adopted. Run 19 dropped the channels' rows, and the SRAM input
        buffers then crowded the weight channel's mouth, one M4 edge over at
-       global route. Run 15 keeps the rows and soft blockages, with about 600
-       buffers in the channels, and routes with no overflow and no violation
-     - Global route overflow and detailed route violations of runs 15 and 16
+       global route. Run 18 keeps the rows and soft blockages and routes with
+       no overflow and no violation
+     - Global route overflow and detailed route violations of runs 18 and 19
    * - CD-2
      - The south pin span was left open, so detection pins may land under the
        store pair and their wires run over the banks
@@ -227,7 +227,7 @@ section.
      - Low
      - A pair takes 8 tracks. A weight channel loses 16 of its 106 spare
        tracks, a row buffer channel 8 of 86
-     - Global route overflow of run 15
+     - Global route overflow of run 18
    * - CD-7
      - The four registers not swapped were called the synchronizers' first
        stages, and the gap from row buffer bank 3 to weight bank 0 was given

@@ -747,10 +747,11 @@ channel and a mouth of 10 um below it, or above it for the store channel,
 and keeps the global placer out. Repair may still put a buffer in a
 channel, where it takes some of the channel's M3 and draws its net in
 through the mouth rather than over the macro. Dropping the channels' rows
-was tried (run 16) and pushed the SRAM input buffers into the mouths, where
-the weight channel's mouth ran out of M4. With the rows kept (run 15) about
-600 buffers stand in the channels, global routing ends with no overflow and
-detailed routing with no violation, so the rows stay.
+was tried (run 19) and pushed the SRAM input buffers into the mouths, where
+the weight channel's mouth ran out of M4. With the rows kept (run 18), 607
+cells stand in the channels, 375 of them buffers and inverters, and global
+routing ends with no overflow and detailed routing with no violation, so the
+rows stay.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,8 @@ COMPACT_CHECKS := CHECK_LAYOUT=$(COMPACT)/final/arcus_det.def CHECK_NETLIST=$(CO
   RESET_X_TB=$(R11_SRC)/tb/reset_x/reset_x_tb.sv RESET_X_FILES="$(R11_RTL) $(sort $(wildcard tb/models/*.sv))"
 
 .PHONY: compact-synth compact-place compact-final compact-drop compact-picture compact-equivalence compact-early \
-  compact-check-floorplan compact-design compact-views compact-views-check compact-checks compact-flow
+  compact-check-floorplan compact-design compact-views compact-views-check compact-checks compact-flow \
+  compact-doc-picture
 
 # The bench runs at the derivative's periods, from revision 1.1's design file
 compact-design: $(COMPACT)/design.json
@@ -36,6 +37,10 @@ compact-equivalence: compact-final
 	$(MAKE) equivalence $(COMPACT_ARGS)
 
 compact-flow: compact-final compact-picture compact-design compact-equivalence
+
+# Small picture of the routed derivative for the README, committed, at the base's scale
+compact-doc-picture: r11-src
+	$(MAKE) doc-picture $(COMPACT_ARGS) DOC_PICTURE=doc/images/arcus_det_compact_routed.png
 
 # Hand-off views and their read-back against the derivative's sign-off run
 compact-views: compact-final

@@ -139,6 +139,46 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.3%
+   * - `15 <15_compact_floorplan.rst>`_, compact derivative, base density and reserves
+     - global route
+     - 13.9
+     - 0
+     - 13.8
+     - 2
+     -
+     - 67.1%
+   * - `16 <15_compact_floorplan.rst>`_, compact, density 0.52
+     - global route
+     - 18.6
+     - 0
+     - 14.4
+     - 1
+     -
+     - 67.2%
+   * - `17 <15_compact_floorplan.rst>`_, compact, south pins west of the store pair
+     - global route
+     - 11.7
+     - 0
+     - 2.9
+     - 2
+     -
+     - 67.0%
+   * - `18 <15_compact_floorplan.rst>`_, compact, M2 and M4 reserves lowered
+     - final
+     - 25.0
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 67.0%
+   * - `19 <15_compact_floorplan.rst>`_, compact, rows in the channels dropped (trial)
+     - global route
+     - 31.8
+     - 0
+     - 11.6
+     - 1
+     -
+     - 67.35%, expected
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
