@@ -1,23 +1,31 @@
 Arcus-DET integration notes
 ===========================
 
-Arcus-DET is delivered as one hardened ASAP7 block, 273.24 x 183.60 um, with
-its own clock trees, scan chains and power grid up to M9. These notes give
-what you need to place it in the chip, clock it, feed it and time it. The
-ports and registers are described in Arcus-DET interface, and the inside of
-the block in Arcus-DET specification.
+Arcus-DET is delivered as a hardened ASAP7 block with its own clock trees,
+scan chains and power grid up to M9. Release 1.x is 273.24 x 183.60 um, and
+the compact derivative for the cost-reduced chip is 244.08 x 164.16 um. These
+notes give what you need to place the block in the chip, clock it, feed it
+and time it. The sections from Pins to Views describe release 1.x, and
+section Compact derivative gives what differs in the derivative. The ports
+and registers are described in Arcus-DET interface, and the inside of the
+block in Arcus-DET specification.
 
 Revisions
 ---------
 
-Four revisions exist, two of release 1.0 and two of release 1.1. Each release
+Four revisions of the full-size block exist, two of release 1.0 and two of
+release 1.1, and one compact derivative of release 1.1. Each release
 has a base revision, signed off at 1.08 GHz, and an ECO revision made from
 the base's routed database by timing ECO rounds that swap threshold voltages,
 resize and buffer, signed off at 1.125 GHz. Release 1.1 adds one read-only
 register, ``OVERFLOW_COUNT`` at 0x0040 (Arcus-DET interface, section Overflow
 count), by a functional ECO on the routed database of the 1.0 base. Its 37
 flip-flops and 141 gates were placed in free sites of the 1.0 layout and
-routed below M8, with no other cell moved.
+routed below M8, with no other cell moved. The compact derivative,
+``arcus_det_compact``, has release 1.1's function, ``OVERFLOW_COUNT``
+included, and its ports in a smaller floorplan (Arcus-DET specification,
+section Compact derivative). It is synthesized and laid out from release
+1.1's sources at 888.889 ps and signed off at 1.125 GHz with no timing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -43,19 +51,27 @@ routed below M8, with no other cell moved.
      - 888.889 ps (1.125 GHz)
      - ``arcus_det_eco_r11``
      - The 1.1 base, by timing ECO
+   * - Compact derivative
+     - 888.889 ps (1.125 GHz)
+     - ``arcus_det_compact``
+     - The RTL of release 1.1, through the whole flow in a smaller floorplan
 
-Take release 1.1 for a new chip: it differs from 1.0 only by the register.
-Take the 1.1 base for every product mode at 1.08 GHz, and the 1.1 ECO for the
-higher-resolution sensor mode at 1.125 GHz once it is qualified. The ECO
-revisions also run at the base's rate.
+Release 1.1 differs from 1.0 only by the register. Release 1.2 consists of
+the two 1.1 revisions, unchanged, and the compact derivative. The existing
+camera chip takes a 1.1 revision as before, the base for every product mode
+at 1.08 GHz and the ECO for the higher-resolution sensor mode at 1.125 GHz
+once it is qualified. The ECO revisions also run at the base's rate. The
+cost-reduced chip takes the compact derivative, which serves both rates.
 
-All four share the outline, the pins and their order, the power grid and its
-pins on M9, and the clock roots and trunks, so the LEF abstract of every
-revision is the same and you can swap one for another without touching the
-floorplan. The supply is the same, one ``VDD`` and ``VSS``. The revisions
-differ in timing, and 1.1 in its netlist, so the chip's timing must read the
-views of the revision that it builds. ``lite_clk`` runs at half the core rate
-in all of them.
+The four 1.x revisions share the outline, the pins and their order, the
+power grid and its pins on M9, and the clock roots and trunks, so the LEF
+abstract of every 1.x revision is the same and you can swap one for another
+without touching the floorplan. The compact derivative differs from them in
+outline, pin positions and power pins, and its abstract differs with them. The
+supply is the same in every level, one ``VDD`` and ``VSS``. The levels differ
+in timing, and 1.1 and the derivative in their netlists, so the chip's timing
+must read the views of the level that it builds. ``lite_clk`` runs at half
+the core rate in all of them.
 
 Pins
 ----
@@ -395,3 +411,234 @@ The SRAMs have typical timing views only, which the flow uses at every
 corner with a 10% derate. Every figure that runs through an SRAM (slack on
 SRAM read and write paths, the models' arcs that pass through one, power and
 the drop) is therefore an estimate.
+
+Compact derivative
+------------------
+
+The compact derivative, ``arcus_det_compact``, is the level for the
+cost-reduced chip. It has release 1.1's function and ports, the same supply,
+resets and test pins, and the same port drivers, load, clock uncertainty and
+derates. The sections Resets and Port budgets apply to it, except for the
+budgets' values. It differs in its outline, pin positions, power pins, clock
+insertion and views. The figures in this section come from the views of run
+18's layout.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The core is 239.76 x 159.84 um, and the die, with a 2.16 um margin all round,
+is 244.08 x 164.16 um. The block covers 40,068 um2, 20.1% less than release
+1.x's 50,167 um2. Its views name the block ``arcus_det``, as release 1.x's
+do.
+
+The signal pins keep release 1.x's edges, layers and pin shapes, 0.084 x
+0.024 um on M4 at the west edge and 0.024 x 0.084 um on M5 at the south edge.
+The clocks and resets stay in the lowest 20 um of the core at the southwest
+corner. Above them the pixel and AXI4-Lite pins are mixed along the west edge
+up to y = 75.84 um, below the halo of the north row of macros. The south pins
+end at x = 200.29 um, clear of the store banks at the southeast corner. The
+scan pins and ``test_mode`` take the western half of that span and the
+detection output the eastern half, whereas in release 1.x the scan pins are
+spread over the whole south edge. The order of the pins also differs from
+release 1.x. Take every pin's place from the derivative's LEF.
+
+The table gives each group's span, between the outermost pin centres for the
+signal pins and between the outer edges of the outermost straps for the
+supply pins.
+
+.. list-table:: Pins of the compact derivative (views of run 18) and of release 1.x
+   :header-rows: 1
+   :widths: 27 7 8 8 25 25
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+     - Release 1.x span (um)
+   * - ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``
+     - 4
+     - West
+     - M4
+     - y 11.44 to 22.09
+     - y 8.36 to 22.09
+   * - ``pix_*``
+     - 36
+     - West
+     - M4
+     - y 22.19 to 75.37
+     - y 22.19 to 93.52
+   * - ``axil_*``
+     - 115
+     - West
+     - M4
+     - y 26.99 to 75.76
+     - y 38.51 to 95.24
+   * - ``scan_*``, ``test_mode``
+     - 36
+     - South
+     - M5
+     - x 2.22 to 99.95
+     - x 0.78 to 272.46
+   * - ``det_*``
+     - 67
+     - South
+     - M5
+     - x 104.17 to 196.62
+     - x 157.26 to 246.35
+   * - ``VDD``
+     - 22
+     - Top
+     - M9
+     - x 5.96 to 234.36
+     - x 5.96 to 266.76, 25 straps
+   * - ``VSS``
+     - 23
+     - Top
+     - M9
+     - x 3.36 to 242.56
+     - x 3.36 to 264.16, 25 straps
+
+The supply pins are the M9 straps of release 1.x's grid, 1.6 um wide and
+running over the core's height from y = 2.15 to 162.01 um. Each rail's
+straps repeat every 10.8 um with release 1.x's offsets, and the narrower die
+holds 22 of ``VDD`` and 23 of ``VSS``. The abstract obstructs M1 to M8 over
+the whole outline, as release 1.x's does, together with the six
+threshold-voltage layers, and you reach the block's supply only on M9.
+
+Clocks
+~~~~~~
+
+Both clocks enter at the southwest corner, and the trees are built as in
+release 1.x with the root buffer placed by the same rule. ``clk`` reaches
+8,551 sinks and ``lite_clk`` 97, as in release 1.1. ``make compact-views``
+prints the figures in the table as it writes the views.
+
+.. list-table:: Clock insertion from the pin to the sinks, without on-chip variation, views of run 18
+   :header-rows: 1
+   :widths: 16 12 20 28 24
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Range (ps)
+     - Release 1.1 mean, run 14 (ps)
+   * - ``clk``
+     - SS
+     - 208.6
+     - 194.1 to 231.6
+     - 201.4
+   * - ``clk``
+     - TT
+     - 160.4
+     - 148.8 to 177.1
+     - 154.8
+   * - ``clk``
+     - FF
+     - 135.1
+     - 124.2 to 150.3
+     - 130.3
+   * - ``lite_clk``
+     - SS
+     - 203.1
+     - 202.2 to 203.6
+     - 194.9
+   * - ``lite_clk``
+     - TT
+     - 151.9
+     - 150.9 to 152.5
+     - 145.2
+   * - ``lite_clk``
+     - FF
+     - 123.2
+     - 122.0 to 124.0
+     - 117.9
+
+The mean insertion of both clocks is 4.8 to 8.2 ps later than in release
+1.1 at every corner, although the path from the ``clk`` pin to the farthest
+sink is shorter. The spread of ``clk`` at SS is 37.5 ps against 41.5 ps in
+release 1.x. As for release 1.x, the chip's tree must deliver ``clk`` and
+``lite_clk`` to the block's pins with their rising edges aligned, and balance
+its own sinks to the derivative's mean insertion in this table, not to
+release 1.x's.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are the same shares of the period as release 1.x's, and the
+table gives them at 888.889 ps (1.125 GHz) and 925.926 ps (1.08 GHz). The
+block is timed at 888.889 ps, and its views' constraints carry the budgets
+of that period. At 1.08 GHz both the chip's budget and the block's share of the
+longer period are larger, so timing at 888.889 ps covers the slower rate.
+Time the chip with the budgets of the rate that it runs. In shift mode both
+clocks run at 10 ns at either rate, and the scan ports keep 40% of that
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Share
+     - Clock
+     - 1.125 GHz (ps)
+     - 1.08 GHz (ps)
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``, ``pix_tready``
+     - 45.0%
+     - ``clk``
+     - 400.0
+     - 416.7
+   * - ``det_tdata``, ``det_tvalid``, ``det_tlast``, ``det_tready``
+     - 40.5%
+     - ``clk``
+     - 360.0
+     - 375.0
+   * - ``axil_*``
+     - 50.0625%
+     - ``lite_clk``
+     - 890.0
+     - 927.1
+   * - ``scan_in``, ``scan_out``
+     - 40.0%
+     - ``clk``
+     - 355.6
+     - 370.4
+   * - ``scan_lite_in``, ``scan_lite_out``
+     - 40.0%
+     - ``lite_clk``
+     - 711.1
+     - 740.7
+   * - ``scan_*`` in shift mode
+     - 40.0%
+     - ``clk`` and ``lite_clk`` at 10 ns
+     - 4,000.0
+     - 4,000.0
+   * - ``rst_n``, ``lite_rst_n``
+     - 50.0%
+     - ``clk``, as a maximum delay from the pin
+     - 444.4
+     - 463.0
+
+Power
+~~~~~
+
+The derivative has release 1.x's supply, ``VDD`` at 0.7 V typical and
+``VSS``, on its M9 straps. Its power on the bench's workload and its
+static drop are taken from the derivative's sign-off run, which has not
+finished yet. The chip's grid and bumps must hold their share to 3% less the
+block's drop on each rail, as for release 1.x. Arcus-DET specification, section
+Compact derivative, estimates the drop from release 1.x's figures, but only
+the sign-off figure counts against the budget. Feed every M9 strap of each
+rail.
+
+Views
+~~~~~
+
+``make compact-views`` writes the derivative's views into
+``build/compact/views/`` from its routed database, the layout of run 18, at
+888.889 ps. The files have the names and contents of the table in section
+Views: the GDS, the LEF, the Liberty models at SS, TT and FF, the netlists
+without and with physical cells, the parasitics at each corner and the
+constraints of each mode. ``make compact-views-check`` reads them back and
+compares them with the derivative's sign-off run, as ``make r11-views-check``
+does for the 1.1 base.
