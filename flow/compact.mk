@@ -24,7 +24,7 @@ $(COMPACT)/design.json: $(R11)/design.json scripts/eco_design.py
 compact-synth compact-place compact-final compact-drop compact-picture: compact-%: r11-src
 	$(MAKE) $* $(COMPACT_ARGS)
 
-compact-early: r11-src
+compact-early: r11-src compact-design
 	$(MAKE) early $(COMPACT_ARGS)
 
 compact-check-floorplan: r11-src

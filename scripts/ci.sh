@@ -38,12 +38,14 @@ step r11_model python3 build/r11/src/model/test_model.py
 signoff run signoff/arcus_det_r11.toml -j 4 --only design,bench,coverage,mutants --out build/signoff/arcus_det_r11.ci \
   > build/ci/function_r11.run.log 2>&1 &
 r11_function=$!
+
+# The compact derivative's floorplan and placement with its own checks, then sign-off's early checks on them
+(make compact-check-floorplan && make compact-early) > build/ci/compact.run.log 2>&1 &
+compact=$!
 step flow make ci-flow
 step checks make check-tests
-
-# The compact derivative's floorplan and placement with its own checks, and sign-off's early checks on them
-step compact_floorplan make compact-check-floorplan
-step compact_early make compact-early
+step compact wait "$compact"
+grep -E "^(check_floorplan: (all|FAIL)|[0-9]+ passed|PASS|FAIL|ERROR|SIGNOFF)" build/ci/compact.run.log | tail -n 15
 step function_r11 wait "$r11_function"
 tail -n 12 build/ci/function_r11.run.log
 
