@@ -179,6 +179,14 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 1
      -
      - 67.35%, expected
+   * - `20 <20_compact_signoff.rst>`_, compact derivative at 888.889 ps, sign-off
+     - final, GDS
+     - 24.1
+     - 0
+     - 14.0
+     - 0
+     - 0
+     - 67.0%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
@@ -226,4 +234,3 @@ release 1.1::
 Sign-off counts 307 nets rerouted in the 1.1 base against the 1.0 base's
 DEF, where the functional ECO's script counts the 275 nets whose wires it
 destroyed; the router also rerouted some of their neighbours.
-

@@ -14,6 +14,21 @@ arcus_det,setup_slack_ns,0.029552
 arcus_det,synth_cells,44960
 arcus_det,timed_endpoints,38251
 arcus_det,wire_length_um,479274
+arcus_det_compact,bench_mac_util_pct,98.85
+arcus_det_compact,bench_nms_box_cycles,138
+arcus_det_compact,cell_area_um2,7674.75
+arcus_det_compact,core_area_um2,38323.2
+arcus_det_compact,die_area_um2,40068.2
+arcus_det_compact,excepted_endpoints,28
+arcus_det_compact,exceptions,6
+arcus_det_compact,hold_slack_ns,0.013971
+arcus_det_compact,max_delays_ns,5.44444
+arcus_det_compact,period_ns,0.888889
+arcus_det_compact,power_mw,77.0634
+arcus_det_compact,setup_slack_ns,0.024053
+arcus_det_compact,synth_cells,45871
+arcus_det_compact,timed_endpoints,38399
+arcus_det_compact,wire_length_um,487395
 arcus_det_eco,bench_mac_util_pct,98.85
 arcus_det_eco,bench_nms_box_cycles,138
 arcus_det_eco,cell_area_um2,7658.67

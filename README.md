@@ -17,52 +17,75 @@ sites with no other cell moved, and the 1.1 ECO revision was made from that
 result by the same timing ECO rounds as 1.0's. The outline, pins, LEF
 abstract, supply and clock trunks are those of 1.0.
 
+Release 1.2 adds the compact derivative, `arcus_det_compact`, for a
+cost-reduced chip: release 1.1's function and ports on the same pin edges, in
+a 239.76 x 159.84 um core at 67% utilization and a 40,068 um2 die, 20% less
+than release 1.x. It is built by the same stage scripts from release 1.1's
+sources with its own settings (`flow/compact.tcl`), synthesized and laid out
+at 888.889 ps and signed off at 1.125 GHz with no timing ECO. The store banks
+stand as a facing pair at the southeast corner under the table, because the
+1.x east stack no longer fits below the north row (Arcus-DET specification,
+section Compact derivative). The 1.1 revisions are unchanged.
+
 ![Routed layout of the 1.0 base, run 10; the 1.1 cells are marked in runs/images/13_functional_eco.png](doc/images/arcus_det_routed.png)
+![Routed layout of the compact derivative, run 18, at the same scale](doc/images/arcus_det_compact_routed.png)
 
 ## Targets and results
 
 The 1.0 base column comes from run 10 (whole sign-off on a clean checkout of
 commit 5d4be91) and the 1.0 ECO column from run 12 (`make signoff` on a clean
 checkout of commit a01d525). The 1.1 columns come from run 14: `make signoff` on a clean checkout of commit 3463dab built both 1.1 revisions, sign-off's `--record` wrote their figures (commit 1f40445), and `make signoff SIGNOFF_FLAGS=--release` on that commit and build signed both off. Own checks
-were run on the same layouts. Records are in [runs/](runs/README.rst).
+were run on the same layouts. The compact column comes from run 20, the whole
+sign-off run of run 18's layout on commit 647481b, in which every check but
+`record` passed (the level had no row in runs/signoff.csv yet; a `--record`
+run on the checks that give figures then wrote it), with the own checks, the
+equivalence proof and the views' read-back on the same layout. Records are in
+[runs/](runs/README.rst).
 
-| Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | From |
-|---|---|---|---|---|---|---|
-| Core clock | 925.926 ps, ECO 888.889 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +29.3 ps at SS, hold +10.6 ps at FF | setup +17.3 ps, hold +9.1 ps | sign-off slack, func and shift |
-| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | sign-off sdc |
-| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | sign-off ir |
-| Power, workload | reported | 75.3 mW | 77.2 mW | 75.3 mW | 77.3 mW | sign-off power |
-| Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | own check |
-| Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | own check |
-| SLVT share | at most 35% of cells | 8.0% | 8.7% (504 cells swapped) | 7.9% | 8.7% (the same 504 cells swapped) | own check |
-| Utilization and outline | 53%, 3:2 | 53.28%, core 268.92 x 179.28 um | same | 53.33%, same outline | same | own check |
-| Die area | 49,660 to 50,170 um2 | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 | 50,167 um2 | 50,167 um2 | sign-off goals |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | same | same | same | own check |
-| Instances | about 50,000 | 50,947 (50,936 cells, 11 macros) | 50,947 | 51,125 (51,114 cells, 11 macros) | 51,125 | own check |
-| ECO disturbance | 1.1 base: added and moved at most 504; ECO: at most 3% of its base | | 0 added, 0 moved, 504 resized | 178 added, 0 moved, 0 resized, 0 removed | 0 added, 0 moved, 504 resized; against 1.0: 178 added, 504 resized | own check and sign-off frozen |
-| Cells (synthesis) | at most 100,000 | 44,960 | same netlist | 44,859 | same netlist | sign-off size |
-| MAC use, workload | at least 85% | 98.85% | 98.85% | 98.85% | 98.85% | bench, FIGURE mac_util_pct |
-| Cycles a box, full store | at most 138 | 138 | 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | 99.39% and 98.65% | same RTL and bench | sign-off coverage |
-| Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of 30 (90%), 19 of 20 (95%) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| DRC | no class beyond a stock block's | pass | pass | pass | pass | sign-off drc |
-| LVS | clean | pass | pass | pass | pass | sign-off lvs |
-| Equivalence | netlist equal to the RTL | proved | proved against the base | proved against the patched RTL | proved against the 1.1 base | own proof and sign-off equiv, rtl |
-| Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | own scan shift simulation |
-| Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | own four-state run, RTL and netlist |
-| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | own read-back |
+| Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | Compact, 1.125 GHz | From |
+|---|---|---|---|---|---|---|---|
+| Core clock | 925.926 ps, ECO and compact 888.889 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +29.3 ps at SS, hold +10.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +24.1 ps at SS, hold +14.0 ps at FF | sign-off slack, func and shift |
+| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | sign-off sdc |
+| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.86%, VSS 0.89% | sign-off ir |
+| Power, workload | reported | 75.3 mW | 77.2 mW | 75.3 mW | 77.3 mW | 77.1 mW | sign-off power |
+| Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 238.1 ps core_clk, 214.0 ps lite_clk | own check |
+| Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 37.2 ps core_clk, 1.3 ps lite_clk | own check |
+| SLVT share | at most 35% of cells | 8.0% | 8.7% (504 cells swapped) | 7.9% | 8.7% (the same 504 cells swapped) | 7.3% | own check |
+| Utilization and outline | 53%, 3:2; compact 65% or more | 53.28%, core 268.92 x 179.28 um | same | 53.33%, same outline | same | 66.98%, core 239.76 x 159.84 um | own check |
+| Die area | 49,660 to 50,170 um2; compact at most 42,000 um2 | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 | 50,167 um2 | 50,167 um2 | 40,068 um2 (244.08 x 164.16 um) | sign-off goals |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | same | same | same | no signal above M7, supply pins on M9 | own check |
+| Instances | about 50,000 | 50,947 (50,936 cells, 11 macros) | 50,947 | 51,125 (51,114 cells, 11 macros) | 51,125 | 51,300 (51,289 cells, 11 macros) | own check |
+| ECO disturbance | 1.1 base: added and moved at most 504; ECO: at most 3% of its base | | 0 added, 0 moved, 504 resized | 178 added, 0 moved, 0 resized, 0 removed | 0 added, 0 moved, 504 resized; against 1.0: 178 added, 504 resized | no ECO | own check and sign-off frozen |
+| Cells (synthesis) | at most 100,000 | 44,960 | same netlist | 44,859 | same netlist | 45,871 | sign-off size |
+| MAC use, workload | at least 85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | bench, FIGURE mac_util_pct |
+| Cycles a box, full store | at most 138 | 138 | 138 | 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | 99.39% and 98.65% | same RTL and bench | 99.39% and 98.65% | sign-off coverage |
+| Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of 30 (90%), 19 of 20 (95%) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off drc |
+| LVS | clean | pass | pass | pass | pass | pass | sign-off lvs |
+| Equivalence | netlist equal to the RTL | proved | proved against the base | proved against the patched RTL | proved against the 1.1 base | final netlist proved against the patched RTL | own proof and sign-off equiv, rtl |
+| Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | 17 chains shift | own scan shift simulation |
+| Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | none unknown, `OVERFLOW_COUNT` reads 0 | own four-state run, RTL and netlist |
+| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | setup -0.251 ps, hold +0.000 ps, func and shift | own read-back |
 
 ## Status
 
-All four revisions are signed off. **Release 1.1 is commit 1f40445.** On it,
-with the build of a clean checkout, `make signoff SIGNOFF_FLAGS=--release`
-gave SIGNOFF PASS for `arcus_det_r11` and `arcus_det_eco_r11` (30 checks
-each, record included, run 14), and every own check and the views' read-back
-passed. Release 1.0 is commit 4a652bf (runs 10 and 12). `make signoff-1.0`
-builds its revisions and runs their sign-off; the 1.0 base and its timing ECO
-were rebuilt in run 14 with 1.0's results (the same 504 Vt swaps), but its
-whole sign-off was not run again. CI (`.ci/run` on a clean clone, empty
-HOME) passed on commit 9d56d24 in 16 minutes. signoff/pending is empty.
+The compact derivative passed every sign-off check in run 20 but `record`,
+for want of its row, which a `--record` run has since written. Release 1.2
+is named only once one `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout signs off the 1.1 base, the 1.1 ECO revision and the derivative
+together, with their own checks and views; that run had not ended when this
+was written. **Release 1.1 is commit 1f40445.** On it, with the build of a
+clean checkout, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
+`arcus_det_r11` and `arcus_det_eco_r11` (30 checks each, record included,
+run 14), and every own check and the views' read-back passed. Release 1.0 is
+commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds its revisions and
+runs their sign-off; its whole sign-off was not run again after release 1.0.
+The flow changes of release 1.2 leave the 1.x layouts as they were: rebuilt
+from them, the 1.0 base's placed and final DEF and the 1.1 base's final DEF
+are byte-identical to those of release 1.1's build. CI (`.ci/run` on a clean
+clone, empty HOME) passed on commit 8f0307d in 16 minutes. signoff/pending is
+empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
@@ -76,7 +99,10 @@ Vt swaps, with no cell added or moved (run 12 and run 13,
 1.1 on the routed 1.0 base ([runs/13_functional_eco.rst](runs/13_functional_eco.rst));
 the hand-off views of every revision, read back against sign-off; the own
 checks of the targets that sign-off does not measure, each shown failing on a
-bad input.
+bad input; the compact derivative's floorplan section and its review
+(doc/design_review.rst, rows CD-1 to CD-7), its layout trials
+([runs/15_compact_floorplan.rst](runs/15_compact_floorplan.rst)) and its
+sign-off ([runs/20_compact_signoff.rst](runs/20_compact_signoff.rst)).
 
 Open and estimated: the SRAM timing views are typical only, so every figure
 that rests on them (slack through the macros, power, the drop, the timing
@@ -95,7 +121,11 @@ runs the model's self-test, checks the generated cases, runs `signoff run
 flow, `--only design,bench,coverage,mutants` on revision 1.1's patched
 sources, takes the flow through placement with its own checks, proves the
 placed netlist equal to the RTL, runs sign-off's early checks on the placed
-layout and shows each own check failing on a bad input.
+layout and shows each own check failing on a bad input. Beside the flow it
+places the compact derivative, runs its floorplan check with its bad inputs
+and sign-off's early checks on its placed layout. CI leaves out the
+derivative's equivalence proof, which `make compact-equivalence` runs on its
+final netlist.
 
 | Command | What it does |
 |---|---|
@@ -112,7 +142,11 @@ layout and shows each own check failing on a bad input.
 | `make r11-views`, `make r11-eco-views` | Hand-off views of the 1.1 revisions in `build/r11/views/` and `build/r11/eco/views/` |
 | `make views`, `make eco-views` | Hand-off views of the 1.0 revisions in `build/views/` and `build/eco/views/` |
 | `make checks`, `make r11-checks` | Own checks on the routed 1.0 or 1.1 base, scan shift and reset simulations; for 1.1 also the floorplan checks on both revisions |
-| `make signoff` | Both 1.1 revisions to GDS with their proofs and views, both whole sign-off runs side by side, the own checks and the views' read-back (about 2 hours) |
+| `make compact-place`, `make compact-final` | The compact derivative's stages on release 1.1's sources, in `build/compact/` |
+| `make compact-check-floorplan`, `make compact-early` | The derivative's floorplan check with its bad inputs, and sign-off's early checks on its placed layout |
+| `make compact-equivalence`, `make compact-checks` | Equivalence of its final netlist with release 1.1's RTL, and its own checks |
+| `make compact-views` | Hand-off views of the derivative in `build/compact/views/` |
+| `make signoff` | Both 1.1 revisions and the compact derivative to GDS with their proofs and views, the three whole sign-off runs side by side, the own checks and the views' read-back (about 3 hours) |
 | `make signoff-1.0` | The same for the 1.0 revisions |
 
 `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars to
