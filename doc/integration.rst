@@ -623,9 +623,11 @@ Power
 ~~~~~
 
 The derivative has release 1.x's supply, ``VDD`` at 0.7 V typical and
-``VSS``, on its M9 straps. Its power on the bench's workload and its
-static drop are taken from the derivative's sign-off run, which has not
-finished yet. The chip's grid and bumps must hold their share to 3% less the
+``VSS``, on its M9 straps. Its sign-off run (run 20) read 77.1 mW on the
+bench's workload at TT and 1.125 GHz, and a static drop of 0.86% on ``VDD``
+and 0.89% on ``VSS``, against 77.2 mW, 0.86% and 0.80% for the 1.x ECO
+revision on a die 25% larger. These figures rest on the SRAMs' typical views
+and are estimates. The chip's grid and bumps must hold their share to 3% less the
 block's drop on each rail, as for release 1.x. Arcus-DET specification, section
 Compact derivative, estimates the drop from release 1.x's figures, but only
 the sign-off figure counts against the budget. Feed every M9 strap of each
@@ -641,4 +643,6 @@ Views: the GDS, the LEF, the Liberty models at SS, TT and FF, the netlists
 without and with physical cells, the parasitics at each corner and the
 constraints of each mode. ``make compact-views-check`` reads them back and
 compares them with the derivative's sign-off run, as ``make r11-views-check``
-does for the 1.1 base.
+does for the 1.1 base. Against run 20 the views read setup at SS 0.251 ps
+below sign-off and hold at FF equal to it in func, and hold 0.285 ps above it
+in shift, all within the 1 ps bar.

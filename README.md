@@ -100,7 +100,7 @@ Vt swaps, with no cell added or moved (run 12 and run 13,
 the hand-off views of every revision, read back against sign-off; the own
 checks of the targets that sign-off does not measure, each shown failing on a
 bad input; the compact derivative's floorplan section and its review
-(doc/design_review.rst, rows CD-1 to CD-7), its layout trials
+(Arcus-DET design review, rows CD-1 to CD-7), its layout trials
 ([runs/15_compact_floorplan.rst](runs/15_compact_floorplan.rst)) and its
 sign-off ([runs/20_compact_signoff.rst](runs/20_compact_signoff.rst)).
 
