@@ -187,6 +187,14 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 67.0%
+   * - `21 <20_compact_signoff.rst>`_, release 1.2, three levels, sign-off
+     - final, GDS
+     - 24.1 (compact)
+     - 0
+     - 14.0 (compact)
+     - 0
+     - 0
+     - 67.0% (compact)
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
@@ -234,3 +242,19 @@ release 1.1::
 Sign-off counts 307 nets rerouted in the 1.1 base against the 1.0 base's
 DEF, where the functional ECO's script counts the 275 nets whose wires it
 destroyed; the router also rerouted some of their neighbours.
+
+Run 21 is release 1.2: one ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 61fc2f9 with ``build/`` empty. It rebuilt the 1.0
+base, the functional ECO, the 1.1 timing ECO and the compact derivative, ran
+the three whole sign-off runs side by side and then the own checks and the
+views' read-back, in 126 minutes, and ended with exit code 0::
+
+    SIGNOFF PASS arcus_det_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_eco_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1.1 levels' figures equal run 14's and the derivative's equal run 20's.
+The compact final DEF is byte-identical to run 18's, and the 1.0 base's
+placed and final DEF and the 1.1 base's final DEF are byte-identical to
+release 1.1's build (run 14), so the flow changes of release 1.2 moved no
+1.x layout.

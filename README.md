@@ -39,7 +39,9 @@ were run on the same layouts. The compact column comes from run 20, the whole
 sign-off run of run 18's layout on commit 647481b, in which every check but
 `record` passed (the level had no row in runs/signoff.csv yet; a `--record`
 run on the checks that give figures then wrote it), with the own checks, the
-equivalence proof and the views' read-back on the same layout. Records are in
+equivalence proof and the views' read-back on the same layout. Run 21, the
+release run of commit 61fc2f9, rebuilt that layout byte for byte and gave
+the same figures with SIGNOFF PASS. Records are in
 [runs/](runs/README.rst).
 
 | Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | Compact, 1.125 GHz | From |
@@ -70,22 +72,22 @@ equivalence proof and the views' read-back on the same layout. Records are in
 
 ## Status
 
-The compact derivative passed every sign-off check in run 20 but `record`,
-for want of its row, which a `--record` run has since written. Release 1.2
-is named only once one `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout signs off the 1.1 base, the 1.1 ECO revision and the derivative
-together, with their own checks and views; that run had not ended when this
-was written. **Release 1.1 is commit 1f40445.** On it, with the build of a
-clean checkout, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
-`arcus_det_r11` and `arcus_det_eco_r11` (30 checks each, record included,
-run 14), and every own check and the views' read-back passed. Release 1.0 is
-commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds its revisions and
-runs their sign-off; its whole sign-off was not run again after release 1.0.
-The flow changes of release 1.2 leave the 1.x layouts as they were: rebuilt
-from them, the 1.0 base's placed and final DEF and the 1.1 base's final DEF
-are byte-identical to those of release 1.1's build. CI (`.ci/run` on a clean
-clone, empty HOME) passed on commit 8f0307d in 16 minutes. signoff/pending is
-empty.
+All five levels are signed off. **Release 1.2 is commit 61fc2f9.** On a
+clean clone of it with `build/` empty, one `make signoff
+SIGNOFF_FLAGS=--release` (run 21, 126 minutes) built the 1.1 base, the 1.1
+ECO revision and the compact derivative with their proofs and views, gave
+SIGNOFF PASS for `arcus_det_r11` and `arcus_det_eco_r11` (30 checks each)
+and for `arcus_det_compact` (29 checks), record included, and passed every
+own check and the views' read-back. The 1.1 revisions' figures equal run
+14's, and the derivative's equal run 20's. Release 1.1 is commit 1f40445
+(run 14) and release 1.0 is commit 4a652bf (runs 10 and 12). `make
+signoff-1.0` builds the 1.0 revisions and runs their sign-off; its whole
+sign-off was not run again after release 1.0. The flow changes of release
+1.2 leave the 1.x layouts as they were: in run 21 the 1.0 base's placed and
+final DEF and the 1.1 base's final DEF are byte-identical to those of
+release 1.1's build. CI (`.ci/run` on a clean clone, empty HOME) passed on
+commit 8f0307d in 16 minutes. The commits after 61fc2f9 change only
+documents. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
