@@ -86,8 +86,8 @@ sign-off was not run again after release 1.0. The flow changes of release
 1.2 leave the 1.x layouts as they were: in run 21 the 1.0 base's placed and
 final DEF and the 1.1 base's final DEF are byte-identical to those of
 release 1.1's build. CI (`.ci/run` on a clean clone, empty HOME) passed on
-commit 8f0307d in 16 minutes. The commits after 61fc2f9 change only
-documents. signoff/pending is empty.
+commit a8db32d in 14 minutes, and the one commit after it changes only this
+sentence. The commits after 61fc2f9 change only documents. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
