@@ -16,8 +16,6 @@ RTL := rtl/arcus_pkg.sv $(filter-out rtl/arcus_pkg.sv,$(sort $(wildcard rtl/*.sv
 FUNC_SDC := constraints/arcus_det_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
-DIE_WIDTH := 273.24
-DIE_HEIGHT := 183.6
 SIGNOFF_CONFIG := signoff/arcus_det.toml
 EARLY_DIR := $(BUILD)/signoff/arcus_det.early
 
@@ -53,12 +51,13 @@ drop: $(DROP_MAP)
 picture: $(PICTURE)
 picture-final: $(FINAL_PICTURE)
 
-# Redo a stage only when the content of its inputs changes: each stamp is rewritten only then
+# Redo a stage only when the content of its inputs changes: each stamp is rewritten only then. The new hash goes to a
+# file of the make process's own, so that two make calls checking one stamp at once do not collide.
 define content_stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 FORCE:
 
@@ -66,11 +65,11 @@ FORCE:
 define content_stamp_in
 $(1)/$(2).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(3) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(2): inputs changed"; fi
+	@new=$$@.$$$$$$$$; sha256sum $(3) | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(2): inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(SETTINGS) flow/floorplan.tcl))
 $(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl flow/grid.tcl))
 $(eval $(call content_stamp,scan,$(PDN_DB) $(SETTINGS) flow/scan_swap.tcl))
@@ -146,7 +145,7 @@ $(DROP_MAP): $(STAMPS)/drop.sha256
 	@mkdir -p $(@D)
 	$(LAYOUT_RUN) flow/drop.tcl > $(@D)/drop.log 2>&1 || (tail -20 $(@D)/drop.log; exit 1)
 	@grep "^drop:" $(@D)/drop.log
-	python3 scripts/drop_map.py $(@D)/VDD.voltage.csv $@ --supply 0.7 --nominal 0.7 --width $(DIE_WIDTH) --height $(DIE_HEIGHT)
+	python3 scripts/drop_map.py $(@D)/VDD.voltage.csv $@ --supply 0.7 --nominal 0.7 --def $(FINAL_DEF)
 
 # Picture of the placed layout
 $(PICTURE): $(STAMPS)/picture.sha256
@@ -176,8 +175,10 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACE_DEF) --out $(EARLY_DIR)
 
 # Own checks of the placed layout against the floorplan plan
+# The floorplan check of one layout, under the settings that FLOW_SETTINGS names
+CHECK_FLOORPLAN = CHECK_DEF=$(1) openroad -exit -no_init scripts/check_floorplan.tcl
 check-floorplan: $(PLACE_DEF)
-	CHECK_DEF=$(PLACE_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+	$(call CHECK_FLOORPLAN,$(PLACE_DEF))
 	bash tests/floorplan/run.sh base
 
 ci-flow: place check-floorplan equivalence early picture

@@ -67,7 +67,7 @@ r11-checks: r11-final r11-src r11-eco
 	$(MAKE) -k checks $(R11_CHECKS) || status=1; \
 	for layout in $(R11)/final $(R11_ECO)/final; do \
 	  echo "check-floorplan: $$layout/arcus_det.def"; \
-	  CHECK_DEF=$$layout/arcus_det.def openroad -exit -no_init scripts/check_floorplan.tcl > $$layout/check_floorplan.log 2>&1 || status=1; \
+	  $(call CHECK_FLOORPLAN,$$layout/arcus_det.def) > $$layout/check_floorplan.log 2>&1 || status=1; \
 	  tail -1 $$layout/check_floorplan.log; \
 	done; \
 	exit $$status

@@ -1,9 +1,11 @@
 # Arcus-DET compact derivative: release 1.1's sources through the base's stages, in its own outline at 888.889 ps
 
 COMPACT := $(BUILD)/compact
-COMPACT_PERIOD := 888.889
+# The period stands once, in the derivative's settings, which synthesis' stamp also reads
+COMPACT_PERIOD := $(shell sed -n 's/^set core_period //p' flow/compact.tcl)
+$(if $(COMPACT_PERIOD),,$(error flow/compact.tcl sets no core_period))
 COMPACT_ARGS := FLOW=$(COMPACT) FLOW_SETTINGS=flow/compact.tcl CORE_PERIOD=$(COMPACT_PERIOD) RTL="$(R11_RTL)" \
-  DIE_WIDTH=244.08 DIE_HEIGHT=164.16 SIGNOFF_CONFIG=signoff/arcus_det_compact.toml EARLY_DIR=$(COMPACT)/early \
+  SIGNOFF_CONFIG=signoff/arcus_det_compact.toml EARLY_DIR=$(COMPACT)/early \
   EQUIV_NETLIST=$(COMPACT)/final/arcus_det.v
 COMPACT_VIEWS := VIEWS_DB=$(COMPACT)/final/arcus_det.odb VIEWS_DIR=$(COMPACT)/views VIEWS_PERIOD=$(COMPACT_PERIOD)
 COMPACT_CHECKS := CHECK_LAYOUT=$(COMPACT)/final/arcus_det.def CHECK_NETLIST=$(COMPACT)/final/arcus_det.v \
@@ -29,7 +31,7 @@ compact-early: r11-src compact-design
 
 compact-check-floorplan: r11-src
 	$(MAKE) place $(COMPACT_ARGS)
-	CHECK_DEF=$(COMPACT)/place/arcus_det.def FLOW_SETTINGS=flow/compact.tcl openroad -exit -no_init scripts/check_floorplan.tcl
+	FLOW_SETTINGS=flow/compact.tcl $(call CHECK_FLOORPLAN,$(COMPACT)/place/arcus_det.def)
 	bash tests/floorplan/run.sh compact
 
 # Equivalence of the final netlist with release 1.1's RTL
@@ -55,7 +57,7 @@ compact-checks: compact-final r11-src
 	status=0; \
 	$(MAKE) -k checks $(COMPACT_CHECKS) || status=1; \
 	echo "check-floorplan: $(COMPACT)/final/arcus_det.def"; \
-	CHECK_DEF=$(COMPACT)/final/arcus_det.def FLOW_SETTINGS=flow/compact.tcl openroad -exit -no_init scripts/check_floorplan.tcl \
+	FLOW_SETTINGS=flow/compact.tcl $(call CHECK_FLOORPLAN,$(COMPACT)/final/arcus_det.def) \
 	  > $(COMPACT)/final/check_floorplan.log 2>&1 || status=1; \
 	tail -1 $(COMPACT)/final/check_floorplan.log; \
 	exit $$status

@@ -2,6 +2,7 @@
 """Drop map of one rail as a PNG picture."""
 
 import argparse
+import re
 import csv
 import struct
 import sys
@@ -31,16 +32,31 @@ def write_png(path, width, height, rows):
         out.write(chunk(b"IEND", b""))
 
 
+def die_size(path):
+    """Width and height of the die in um, from the DEF's units and die area."""
+    units = None
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and units:
+                lx, ly, ux, uy = (int(value) for value in match.groups())
+                return (ux - lx) / units, (uy - ly) / units
+    sys.exit(f"drop_map: no units and die area in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("voltages", help="voltage file of the rail: instance, terminal, layer, x, y, voltage")
     parser.add_argument("png")
     parser.add_argument("--supply", type=float, required=True, help="rail's ideal voltage, 0 for ground")
     parser.add_argument("--nominal", type=float, required=True, help="supply voltage, for percent")
-    parser.add_argument("--width", type=float, required=True, help="die width in um")
-    parser.add_argument("--height", type=float, required=True, help="die height in um")
+    parser.add_argument("--def", dest="def_file", required=True, help="layout whose die area the map covers")
     parser.add_argument("--scale", type=int, default=2, help="pixels per um")
     args = parser.parse_args()
+    args.width, args.height = die_size(args.def_file)
 
     # Read the worst drop in each pixel
     columns = int(args.width * args.scale) + 1
