@@ -924,7 +924,11 @@ is shared by every sink, so it adds to insertion and cancels in skew. Skew
 follows the spread of the paths from the root to the sinks, which reach from
 the registers beside the root to weight bank 3 at 228.0 um, against 240.9 um
 in the base. The skew is therefore estimated at about the base's 40 ps,
-against the limit of 80 ps.
+against the limit of 80 ps. On the routed layout the project's clock tree
+check read 238.1 ps of insertion and 37.2 ps of skew for ``core_clk`` at the
+slow corner (run 20), so the estimate was 18 ps short on insertion. The tree
+builder's levels, not the wire, set most of the insertion, and the shorter
+path saved less than the estimate assumed.
 
 Memory paths
 ~~~~~~~~~~~~
