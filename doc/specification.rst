@@ -926,9 +926,9 @@ the registers beside the root to weight bank 3 at 228.0 um, against 240.9 um
 in the base. The skew is therefore estimated at about the base's 40 ps,
 against the limit of 80 ps. On the routed layout the project's clock tree
 check read 238.1 ps of insertion and 37.2 ps of skew for ``core_clk`` at the
-slow corner (run 20), so the estimate was 18 ps short on insertion. The tree
-builder's levels, not the wire, set most of the insertion, and the shorter
-path saved less than the estimate assumed.
+slow corner (run 20), so the estimate was 18 ps short on insertion, and the
+insertion is 3.1 ps over the base's despite the shorter path. Its cause was
+not analysed. It leaves 112 ps to the limit.
 
 Memory paths
 ~~~~~~~~~~~~
