@@ -85,9 +85,14 @@ signoff-1.0` builds the 1.0 revisions and runs their sign-off; its whole
 sign-off was not run again after release 1.0. The flow changes of release
 1.2 leave the 1.x layouts as they were: in run 21 the 1.0 base's placed and
 final DEF and the 1.1 base's final DEF are byte-identical to those of
-release 1.1's build. CI (`.ci/run` on a clean clone, empty HOME) passed on
-commit a8db32d in 14 minutes, and the one commit after it changes only this
-sentence. The commits after 61fc2f9 change only documents. signoff/pending is empty.
+release 1.1's build. After the release, commit 1ae3354 changed
+make files only (the compact period and each die size are now derived, the
+stamps' temporary files are per make call, one floorplan check command) and
+`scripts/drop_map.py`; rerun on the release's build it left the compact
+netlist and the base's placed DEF unchanged, but no release run was repeated
+on it. The other commits after 61fc2f9 change only documents. CI (`.ci/run`
+on a clean clone, empty HOME) passed on commit 1ae3354 in 14 minutes; the
+commits after it change only documents. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
