@@ -88,7 +88,7 @@ final DEF and the 1.1 base's final DEF are byte-identical to those of
 release 1.1's build. After the release, commit 1ae3354 changed
 make files only (the compact period and each die size are now derived, the
 stamps' temporary files are per make call, one floorplan check command) and
-`scripts/drop_map.py`; rerun on the release's build it left the compact
+`scripts/drop_map.py`; rerun on the development build it left the compact
 netlist and the base's placed DEF unchanged, but no release run was repeated
 on it. The other commits after 61fc2f9 change only documents. CI (`.ci/run`
 on a clean clone, empty HOME) passed on commit 1ae3354 in 14 minutes; the
