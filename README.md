@@ -118,7 +118,11 @@ libraries, the shift mode leaves 3,408 endpoints behind the clock gates
 untimed in OpenSTA (sign-off times them); doc/integration.rst says how to time
 them. The bench never sees bits 11 to 17 of `OVERFLOW_COUNT` at 1, and
 doc/verification.rst lists that with the surviving mutants and the bench's
-other known weaknesses.
+other known weaknesses. For the compact derivative, runs 15 to 17 were placed
+while its specification section was still being written and reviewed, 607
+cells stand in its channels (review row CD-1, kept after run 19), and its
+clock insertion came out 18 ps over the section's estimate for a cause not
+analysed.
 
 ## Using the repository
 
