@@ -231,4 +231,4 @@ signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views compac
 
 include eco/eco.mk
 include eco/r11.mk
-include flow/compact.mk
+include flow/levels.mk

@@ -1,0 +1,71 @@
+# Arcus-DET levels built from release 1.1's sources by the base's stages
+
+# Each level has its settings in flow/LEVEL.tcl, read over the base's, its results in build/LEVEL and its sign-off
+# configuration in signoff/arcus_det_LEVEL.toml. The period stands once, in the level's settings, which synthesis'
+# stamp also reads. The second argument is the level's test of its floorplan rules on bad inputs.
+define derived_level
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_PERIOD := $$(shell sed -n 's/^set core_period //p' flow/$(1).tcl)
+$$(if $$($(1)_PERIOD),,$$(error flow/$(1).tcl sets no core_period))
+$(1)_ARGS := FLOW=$$($(1)_DIR) FLOW_SETTINGS=flow/$(1).tcl CORE_PERIOD=$$($(1)_PERIOD) RTL="$$(R11_RTL)" \
+  SIGNOFF_CONFIG=signoff/arcus_det_$(1).toml EARLY_DIR=$$($(1)_DIR)/early \
+  EQUIV_NETLIST=$$($(1)_DIR)/final/arcus_det.v
+$(1)_VIEWS := VIEWS_DB=$$($(1)_DIR)/final/arcus_det.odb VIEWS_DIR=$$($(1)_DIR)/views VIEWS_PERIOD=$$($(1)_PERIOD) \
+  FLOW_SETTINGS=flow/$(1).tcl
+$(1)_CHECKS := CHECK_LAYOUT=$$($(1)_DIR)/final/arcus_det.def CHECK_NETLIST=$$($(1)_DIR)/final/arcus_det.v \
+  CHECKS_DIR=$$($(1)_DIR)/h_checks FLOW_SETTINGS=flow/$(1).tcl \
+  RESET_X_TB=$$(R11_SRC)/tb/reset_x/reset_x_tb.sv RESET_X_FILES="$$(R11_RTL) $$(sort $$(wildcard tb/models/*.sv))"
+
+.PHONY: $(1)-synth $(1)-place $(1)-final $(1)-drop $(1)-picture $(1)-equivalence $(1)-early $(1)-check-floorplan \
+  $(1)-design $(1)-views $(1)-views-check $(1)-checks $(1)-flow $(1)-doc-picture
+
+# The bench runs at the level's periods, from revision 1.1's design file
+$(1)-design: $$($(1)_DIR)/design.json
+$$($(1)_DIR)/design.json: $$(R11)/design.json scripts/eco_design.py flow/$(1).tcl
+	@mkdir -p $$(@D)
+	python3 scripts/eco_design.py $$(R11)/design.json $$@ --core-period-ps $$($(1)_PERIOD)
+
+# Stages of the base's flow on the patched sources, with the level's settings and folder
+$(1)-synth $(1)-place $(1)-final $(1)-drop $(1)-picture: $(1)-%: r11-src
+	$$(MAKE) $$* $$($(1)_ARGS)
+
+$(1)-early: r11-src $(1)-design
+	$$(MAKE) early $$($(1)_ARGS)
+
+$(1)-check-floorplan: r11-src
+	$$(MAKE) place $$($(1)_ARGS)
+	FLOW_SETTINGS=flow/$(1).tcl $$(call CHECK_FLOORPLAN,$$($(1)_DIR)/place/arcus_det.def)
+	$(2)
+
+# Equivalence of the final netlist with release 1.1's RTL
+$(1)-equivalence: $(1)-final
+	$$(MAKE) equivalence $$($(1)_ARGS)
+
+$(1)-flow: $(1)-final $(1)-picture $(1)-design $(1)-equivalence
+
+# Small picture of the routed level for the README, committed, at the base's scale
+$(1)-doc-picture: r11-src
+	$$(MAKE) doc-picture $$($(1)_ARGS) DOC_PICTURE=doc/images/arcus_det_$(1)_routed.png
+
+# Hand-off views and their read-back against the level's sign-off run
+$(1)-views: $(1)-final
+	$$(MAKE) views views-insertion $$($(1)_VIEWS)
+
+$(1)-views-check: $(1)-final
+	$$(MAKE) views-check $$($(1)_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_$(1).toml \
+	  VIEWS_SIGNOFF_DIR=$$(SIGNOFF_DIR)/arcus_det_$(1)
+
+# Own checks of the routed level
+$(1)-checks: $(1)-final r11-src
+	status=0; \
+	$$(MAKE) -k checks $$($(1)_CHECKS) || status=1; \
+	echo "check-floorplan: $$($(1)_DIR)/final/arcus_det.def"; \
+	FLOW_SETTINGS=flow/$(1).tcl $$(call CHECK_FLOORPLAN,$$($(1)_DIR)/final/arcus_det.def) \
+	  > $$($(1)_DIR)/final/check_floorplan.log 2>&1 || status=1; \
+	tail -1 $$($(1)_DIR)/final/check_floorplan.log; \
+	exit $$$$status
+endef
+
+# Compact derivative: release 1.1's sources in an outline of its own at 888.889 ps
+$(eval $(call derived_level,compact,bash tests/floorplan/run.sh compact))
+COMPACT := $(compact_DIR)
