@@ -21,6 +21,15 @@ def edit_section(text, name, edit):
     return text[:begin] + edit(text[begin:end]) + text[end:]
 
 
+def drop_section(text, name):
+    """Take one section out whole, its header and END line with it."""
+    start = re.search(rf"^{name} \d+ ;\n", text, re.M)
+    end = re.search(rf"^END {name}\n", text, re.M)
+    if not start or not end:
+        sys.exit(f"bad_inputs: no {name} section")
+    return text[:start.start()] + text[end.end():]
+
+
 def add_components(text, statements):
     """Append component statements to the COMPONENTS section and count them in its header."""
     _, end = section(text, "COMPONENTS")
