@@ -70,7 +70,8 @@ $(1)/$(2).sha256: $(3) FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl $(FLOW_SETTINGS)))
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(SETTINGS) flow/floorplan.tcl))
+PIN_FILES := $(sort $(wildcard flow/*_pins.tcl))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(SETTINGS) $(PIN_FILES) flow/floorplan.tcl))
 $(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl flow/grid.tcl))
 $(eval $(call content_stamp,scan,$(PDN_DB) $(SETTINGS) flow/scan_swap.tcl))
 $(eval $(call content_stamp,place,$(SCAN_DB) $(SDC_FILES) $(SETTINGS) flow/place.tcl))

@@ -229,15 +229,21 @@ proc port_names {patterns} {
 }
 set west_top [expr {$north_y - $macro_halo}]
 set corner_top [expr {$core_ly + $corner_span}]
-set_io_pin_constraint -pin_names [port_names $corner_ports] -region left:$core_ly-$corner_top
-set_io_pin_constraint -pin_names [port_names $west_patterns] -region left:$corner_top-$west_top
-# Keep the south pins clear of a store pair at the southeast corner, which would take their wires over the banks
-set south_region bottom:*
-if {$store_channel > 0} {
-  set south_region bottom:$core_lx-[expr {$west_x - $macro_halo}]
+# A level that keeps an earlier layout's slot takes its pins from a file instead
+if {[info exists pin_placement_file]} {
+  source $pin_placement_file
+  puts "floorplan: [llength [get_ports *]] ports, pins from $pin_placement_file"
+} else {
+  set_io_pin_constraint -pin_names [port_names $corner_ports] -region left:$core_ly-$corner_top
+  set_io_pin_constraint -pin_names [port_names $west_patterns] -region left:$corner_top-$west_top
+  # Keep the south pins clear of a store pair at the southeast corner, which would take their wires over the banks
+  set south_region bottom:*
+  if {$store_channel > 0} {
+    set south_region bottom:$core_lx-[expr {$west_x - $macro_halo}]
+  }
+  set_io_pin_constraint -pin_names [port_names $south_patterns] -region $south_region
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 }
-set_io_pin_constraint -pin_names [port_names $south_patterns] -region $south_region
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 
 # Save the floorplan
 file mkdir [file dirname $floorplan_db]
