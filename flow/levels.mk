@@ -69,3 +69,20 @@ endef
 # Compact derivative: release 1.1's sources in an outline of its own at 888.889 ps
 $(eval $(call derived_level,compact,bash tests/floorplan/run.sh compact))
 COMPACT := $(compact_DIR)
+
+# Fast grade: release 1.1's sources in release 1.1's slot at 800 ps
+# Its placed layout keeps the base's outline, pins, macros and grid, which release 1.1 kept too.
+$(eval $(call derived_level,fast,$$(MAKE) place && bash tests/abstract/run.sh placed))
+
+# Write the fast grade's pin file anew from release 1.1's routed layout
+.PHONY: fast-pins fast-slot-check
+fast-pins: r11-final
+	python3 scripts/slot_pins.py $(R11)/final/arcus_det.def flow/fast_pins.tcl
+
+# The fast grade's slot against release 1.1's routed layout and abstract, and the check on bad inputs
+fast-slot-check: fast-views r11-views r11-eco-views
+	python3 scripts/check_abstract.py --reference-def $(R11)/final/arcus_det.def --reference-lef $(R11)/views/arcus_det.lef \
+	  --def $(fast_DIR)/final/arcus_det.def --lef $(fast_DIR)/views/arcus_det.lef > $(fast_DIR)/final/check_abstract.log 2>&1; \
+	  status=$$?; grep "^check_abstract: \(pass\|fail\|abstract\|PASS\|FAIL\)" $(fast_DIR)/final/check_abstract.log; \
+	  [ $$status -eq 0 ]
+	bash tests/abstract/run.sh
