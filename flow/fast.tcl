@@ -13,3 +13,8 @@ set pin_placement_file flow/fast_pins.tcl
 set utilization_band {0.52 0.56}
 set placed_utilization_band {0.52 0.57}
 set routed_utilization_band {0.52 0.56}
+
+# Placement
+# Repair after global routing at 800 ps took the buffer of pix_tlast out in the first trial, which sign-off's
+# electrical check fails.
+set keep_port_buffers 1

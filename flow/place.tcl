@@ -217,6 +217,24 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# Keep each port's buffer and its net from repair where a level asks, because at a short period repair after
+# global routing took the buffer of an input port out and drove the logic from the pin
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_port_names || $net eq "NULL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "place: $kept port buffers and their nets kept from repair"
+}
+
 # Repair slew, capacitance, fan-out and setup, then legalize
 estimate_parasitics -placement
 repair_design
