@@ -43,9 +43,16 @@ r11_function=$!
 (make compact-check-floorplan && make compact-early) > build/ci/compact.run.log 2>&1 &
 compact=$!
 step flow make ci-flow
+
+# The fast grade's placement, its slot against the base's placed layout, then sign-off's early checks on it
+(make fast-check-floorplan && make fast-early) > build/ci/fast.run.log 2>&1 &
+fast=$!
 step checks make check-tests
 step compact wait "$compact"
 grep -E "^(check_floorplan: (all|FAIL)|[0-9]+ passed|PASS|FAIL|ERROR|SIGNOFF)" build/ci/compact.run.log | tail -n 15
+step fast wait "$fast"
+grep -E "^(check_floorplan: (all|FAIL)|check_abstract: (PASS|FAIL)|run: [0-9]+ as expected|[0-9]+ passed|PASS|FAIL|ERROR|SIGNOFF)" \
+  build/ci/fast.run.log | tail -n 15
 step function_r11 wait "$r11_function"
 tail -n 12 build/ci/function_r11.run.log
 
