@@ -1,30 +1,39 @@
 # Worst setup paths by design group
 
-source flow/settings.tcl
-source flow/timing.tcl
-set_thread_count $thread_count
-set stage_db $::env(GROUPS_DB)
-set parasitics $::env(GROUPS_PARASITICS)
-if {$parasitics ni {placement global_routing}} {
-  error "report_groups: GROUPS_PARASITICS is $parasitics, give placement or global_routing"
+# Read a stage's database, unless a stage script sources this with its design loaded and its parasitics estimated
+if {![info exists ::groups_loaded]} {
+  source flow/settings.tcl
+  source flow/timing.tcl
+  set_thread_count $thread_count
+  set stage_db $::env(GROUPS_DB)
+  set parasitics $::env(GROUPS_PARASITICS)
+  if {$parasitics ni {placement global_routing spef}} {
+    error "report_groups: GROUPS_PARASITICS is $parasitics, give placement, global_routing or spef"
+  }
+
+  # Read the stage's database with both corners, as the stage scripts do
+  read_two_corners $stage_db
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+  }
+  # Propagate the clocks of a stage that has the tree
+  set ::clock_tree_built [expr {[info exists ::env(GROUPS_TREE)] && $::env(GROUPS_TREE)}]
+  read_sdc $func_sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  # Take a routed layout's extracted wires from GROUPS_SPEF, for the slow corner that the report reads
+  if {$parasitics eq "spef"} {
+    read_spef -corner slow $::env(GROUPS_SPEF)
+    set parasitics "$::env(GROUPS_SPEF) as"
+  } else {
+    estimate_parasitics -$parasitics
+  }
+  puts "report_groups: $stage_db, $parasitics parasitics, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks"
 }
 set count 3
-
-# Read the stage's database with both corners, as the stage scripts do
-read_two_corners $stage_db
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-if {[info exists ::env(CORE_PERIOD)]} {
-  set core_period $::env(CORE_PERIOD)
-}
-# Propagate the clocks of a stage that has the tree
-set ::clock_tree_built [expr {[info exists ::env(GROUPS_TREE)] && $::env(GROUPS_TREE)}]
-read_sdc $func_sdc
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-estimate_parasitics -$parasitics
-puts "report_groups: $stage_db, $parasitics parasitics, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks"
 
 # Sort an end into the specification's groups by its register or port name
 proc name_group {name} {
@@ -37,7 +46,7 @@ proc name_group {name} {
     pix_* - u_engine.u_ingress* { return "pixel stream and ready" }
     u_engine.u_weight_fetch* - u_engine.u_feeder* - u_engine.u_row_buffer* { return "feeders and row buffers" }
     u_engine.u_sequencer* { return "sequencer" }
-    u_axil* - u_regs* - axil_* - u_lite_reset* { return "registers and AXI4-Lite" }
+    u_axil* - u_regs* - axil_* { return "registers and AXI4-Lite" }
   }
   return "other"
 }
@@ -49,7 +58,15 @@ proc path_group {path_end} {
   catch {set launch [get_name [get_property $path_end startpoint_clock]]}
   catch {set capture [get_name [get_property $path_end endpoint_clock]]}
   if {$launch ne $capture && $launch ne "" && $capture ne ""} {
-    return "AXI4-Lite crossing"
+    return "crossing between core_clk and lite_clk"
+  }
+  set end_name [string map {\\ ""} [get_full_name $end]]
+  set start_name [string map {\\ ""} [get_full_name $start]]
+  if {![$end is_top_level_port] && [string match ICG* [get_property [$end instance] ref_name]]} {
+    return "clock gate enables"
+  }
+  if {[string match *_reset.* $start_name] || $start_name in {rst_n lite_rst_n}} {
+    return "resets"
   }
   foreach pin [list $start $end] {
     if {![$pin is_top_level_port] && [string match fakeram* [get_property [$pin instance] ref_name]]} {
@@ -59,9 +76,12 @@ proc path_group {path_end} {
   if {[$end is_top_level_port] && [string match pix_* [get_full_name $end]]} {
     return "pixel stream and ready"
   }
-  set group [name_group [string map {\\ ""} [get_full_name $end]]]
+  set group [name_group $end_name]
   if {$group eq "other"} {
-    set group [name_group [string map {\\ ""} [get_full_name $start]]]
+    set group [name_group $start_name]
+  }
+  if {$group eq "registers and AXI4-Lite" && $capture eq "lite_clk"} {
+    set group "lite_clk registers and ports"
   }
   return $group
 }
