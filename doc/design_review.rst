@@ -10,7 +10,9 @@ covers it. Rows DR-14 onwards were found while writing the specification and
 the interface, and rows R2-1 to R2-4 come from the second set of cases. Rows
 CD-1 onwards come from the review of the compact derivative's floorplan and
 clocking, by a reviewer who had only the requirements, the plan and that
-section.
+section. Rows FG-1 onwards come from the review of the fast grade's section
+in the same way, made after the trial runs 22 to 24 and before run 25, the
+first run routed after it.
 
 .. list-table::
    :header-rows: 1
@@ -235,4 +237,123 @@ section.
      - Low
      - Corrected to both stages of both reset synchronizers, and to 0.452 um
        (the row's gaps total 0.72 um)
+     - None needed
+   * - FG-1
+     - The section's 21 to 29 ps after the tree was not shown to cover
+       routing, extraction and sign-off's derates, and its timing rule left
+       out the 10% SRAM derate (21.8 ps on a 218 ps read, 5 ps on the 50 ps
+       setup check)
+     - High
+     - The rule now states the SRAM derate. The budget table gives each
+       group placed, after the tree and routed (run 25, all positive, worst
+       +18.3 ps in the MAC array), and the first trial's sign-off slack run
+       (run 22) read +35.7 ps against +28.7 ps by the layout tool
+     - Run 25's routed group report, sign-off's slack at SS (run 26)
+   * - FG-2
+     - SRAM writes are the weakest group after the tree (+9.2 ps in run 25),
+       because hold repair buffers the SRAM inputs, and routed hold repair
+       could take more of their setup
+     - High
+     - Repair on the global route's wires sized their drivers back to
+       +66.6 ps routed. Hold repair inserts no buffer that breaks setup. The
+       group is reported apart from the reads
+     - Run 25's routed group report, sign-off's setup at SS and hold at FF on
+       the SRAM pins (run 26)
+   * - FG-3
+     - The fallback "register split of the products" cannot apply to the IoU
+       lanes, since a box takes exactly 138 cycles (1 + 128 + 9), and the
+       patch route was not defined
+     - High
+     - The section lists the fallbacks in order (SLVT, sizing, moving logic
+       between stages, lower skew), names the groups where a split is
+       possible, keeps the IoU lanes and the store without extra stages, and
+       states the patch route. No group needed a fallback
+     - Bench goal ``bench_nms_box_cycles`` and the workload's MAC utilization
+       at sign-off (run 26)
+   * - FG-4
+     - The budget table came from run 22, which had the pin placer's pins
+       and no kept port buffers, and omitted the routed figures
+     - High
+     - The table is run 25's, the first run in release 1.1's slot after the
+       review, with placed, after-tree and routed columns
+     - Run 25's group reports and the slot check
+   * - FG-5
+     - SLVT fell from 12.7% to 8.7% between synthesis and placement without
+       explanation, and the grade's Vt policy was not stated
+     - Medium
+     - The section gives Vt by count and by area at each stage of run 25.
+       Repair at placement sized about 1,750 SLVT cells to LVT or RVT. The
+       policy is every Vt up to the cap of 35%, with no lower working limit
+     - The project's Vt share check on the routed layout
+   * - FG-6
+     - Clock gate enables and the reset fan-out belonged to no group, and an
+       enable is clocked 55 to 90 ps before the leaf registers
+     - Medium
+     - Both are groups of their own. Routed, the enables hold +213.3 ps and
+       the resets +175.2 ps
+     - Run 25's routed group report
+   * - FG-7
+     - The AXI4-Lite group mixed the clock crossing, timed within 800 ps,
+       with ``lite_clk``'s own paths at 1,600 ps
+     - Medium
+     - Split into the crossing (+264.4 ps routed), ``lite_clk`` registers and
+       ports (+404.7 ps) and the core side of the registers
+     - Run 25's routed group report, sign-off's slack at SS and FF
+   * - FG-8
+     - Hold was quoted from the layout tool's extraction, and the shift mode
+       was not mentioned
+     - Medium
+     - The section quotes sign-off's hold (+10.0 ps on run 22 at FF, both
+       modes) and states that the flow repairs hold in both modes at once
+     - Sign-off's hold at FF in both modes (run 26)
+   * - FG-9
+     - The slot check was unnamed and its reach unstated, and the reference
+       must come from the same run
+     - Medium
+     - The section names the check, its make target and what it compares,
+       and that it fails on a missing reference. The root buffer's and the
+       trunk repeater's places are reported and not compared, since the tree
+       stage legalizes them
+     - The slot check in the release run, and its bad inputs
+   * - FG-10
+     - The latest sink moves from release 1.1's 235.0 ps, so the chip must
+       rebalance its tree, which is more than new timing views
+     - Medium
+     - The chip's floorplan, pins and grid stay, and it takes the grade's
+       views with their insertion. The integration guide gives the
+       insertion at three corners
+     - The views' insertion report and read-back
+   * - FG-11
+     - The M7 straps over the SRAMs contradict the plan's M7 for signals
+       only
+     - Medium
+     - Not changed. Release 1.0's grid has them (specification, section
+       Floorplan), sign-off's grid and DRC pass them, and the slot keeps
+       release 1.1's grid
+     - The slot check's grid comparison, sign-off's grid and DRC
+   * - FG-12
+     - The routed band's top of 56% was not derived, and the base's is 55%
+     - Medium
+     - The routed band's top is the base's 55%, and the other tops are the
+       base's too
+     - The project's utilization check on the routed layout
+   * - FG-13
+     - Scaling the drop by total power assumes the current spreads as
+       before, while the SRAM power stays and the logic's rises 15.3%
+     - Low
+     - The section gives both scalings, 0.94% and 0.99% on ``VDD``, and the
+       corner
+     - Sign-off's drop with the workload (run 26)
+   * - FG-14
+     - Small errors in the clock figures (root buffer 4.2 against 5.3 ps,
+       percentages, the skew's method)
+     - Low
+     - Corrected. The skew estimate uses the base's and the compact's
+       changes from the tree stage to the routed layout
+     - The project's clock tree check on the routed layout
+   * - FG-15
+     - Wording: "only the period and the bands differ" was untrue, and
+       release 1.0 was quoted as the reference
+     - Low
+     - The section lists every setting that differs
      - None needed

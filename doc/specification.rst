@@ -954,3 +954,497 @@ array row lies more than 75.84 um below a mouth. The two weight mouths stand
 79.2 um apart (81.6 um), which bounds the run from either read register to
 a pair register between them. The stages after the read are therefore
 shorter than in the base.
+
+Fast grade
+----------
+
+The fast grade runs release 1.1's design at 1.25 GHz (800 ps) for a camera
+chip with a higher frame rate, and is signed off as ``arcus_det_fast``. It
+keeps release 1.1's function, ports and clock pin and drops into the same
+slot on the chip. The chip's floorplan, pins and grid stay as they are, and
+the chip takes the grade's timing views, with their clock insertion, in
+place of release 1.1's. The AXI4-Lite clock runs at 1,600 ps, and the port
+budgets stay the same fractions of the period, so timing at 800 ps also
+covers the 1.08 GHz and 1.125 GHz modes. The grade is synthesized, laid out
+and signed off at 800 ps by the base's stages, with its settings read over
+the base's. They set the period, take release 1.1's pins from a file, set the
+utilization bands and the placement density, and keep the port buffers from
+repair. This section derives them.
+
+What stays fixed
+~~~~~~~~~~~~~~~~
+
+Everything that the chip sees of the block is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - Kept from release 1.1
+     - Checked by
+   * - Outline
+     - Die 273.24 x 183.60 um (50,166.9 um2, inside the limits of 49,660 to
+       50,170 um2), core 268.92 x 179.28 um
+     - Slot check, ``DIEAREA``
+   * - Macros
+     - The 11 SRAMs at release 1.1's places and orientations
+     - Slot check, every macro
+   * - Pins
+     - The 258 signal pins at release 1.1's positions and layers, and the
+       ``VDD`` and ``VSS`` pins on M9. The pin placer's result follows the
+       netlist, so the floorplan takes the pins from ``flow/fast_pins.tcl``,
+       which ``scripts/slot_pins.py`` writes from release 1.1's routed layout
+     - Slot check, every pin shape
+   * - Power grid
+     - Straps, pitches and the narrow M7 straps over the SRAMs, which
+       release 1.0 added (section Floorplan)
+     - Slot check, every ``VDD`` and ``VSS`` wire and via
+   * - Abstract
+     - The grade's own abstract, written from its routed layout, is
+       byte-identical to release 1.1's
+     - Slot check, the LEF files
+   * - Clock entry
+     - The ``clk`` pin, the trunk on M6 and M7 to a root buffer at the same
+       rule (128.25, 49.80 um before legalization), the trunk's repeater and
+       the same tree settings
+     - The pin by the slot check. The root's and the repeater's places are
+       the tree stage's and are reported, not compared
+
+The slot check (``scripts/check_abstract.py``, make target
+``fast-slot-check``) compares the routed layout and its abstract with release
+1.1's, built in the same run, and fails on any difference, a missing file or
+section, or a line that it cannot read. It is seen failing on a pin moved by
+one track, a pin on another layer, a moved macro, a missing strap, a changed
+LEF pin or size, and a missing section or file. CI runs it on the placed
+layout against the base's placed layout, which holds the same pins, macros
+and grid.
+
+Synthesis at 800 ps
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis reads the slow corner of every Vt and maps for the real period, as
+for the other levels. Flip-flops and clock gates stay as the RTL has them,
+and the layout swaps in the scan flip-flops. The trial synthesis of release
+1.1's sources at 800 ps (run 22) gave the netlist below, and every later run
+synthesizes the same netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Netlist
+     - Release 1.1, 925.926 ps
+     - Compact, 888.889 ps
+     - Fast, 800 ps
+   * - Standard cells
+     - 44,859
+     - 45,871
+     - 46,818
+   * - Registers
+     - 8,637
+     - 8,637
+     - 8,637
+   * - Cell area (um2)
+     - 6,532.7
+     - 6,595.5
+     - 6,701.5
+   * - LVT, RVT, SLVT by count
+     - 11.4%, 79.6%, 9.0%
+     - 12.1%, 77.5%, 10.3%
+     - 18.3%, 69.0%, 12.7%
+   * - SLVT by area
+     - 6.4%
+     - 8.0%
+     - 8.9%
+
+The shorter period costs 2.6% of cell area and 4.4% more cells than
+release 1.1's netlist. Against it the netlist holds 3,449 more LVT cells,
+1,893 more SLVT cells and 3,383 fewer RVT cells.
+
+Utilization band
+~~~~~~~~~~~~~~~~
+
+The core is fixed at 48,212.0 um2, so the band does not size the outline
+here. It bounds the netlist that the fixed core takes. The floorplan counts
+7,330.8 um2 of scan cells and 17,863.3 um2 of macros. With no growth they
+fill 52.26% of the core, and with the base's allowance of 10% for the tree,
+hold buffers and repair they fill 53.78%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Growth over the scan netlist
+     - Cells (um2)
+     - Utilization
+     - Note
+   * - None
+     - 7,330.8
+     - 52.26%
+     - Lower bound of every band
+   * - 8.7%
+     - 7,972.1
+     - 53.59%
+     - Run 25, routed
+   * - 10%
+     - 8,063.9
+     - 53.78%
+     - Floorplan's expectation
+   * - 20.0%
+     - 8,798.2
+     - 55.30%
+     - Top of the routed band (55%)
+
+The lower bound is the no-growth figure, rounded down to 52%, and shows that
+no logic was lost. The upper bounds are the base's: 56% expected at the
+floorplan, 57% placed and 55% routed. The channels were sized from the
+macros' pin counts and do not change, but the logic band's routing was shown
+only up to the base's figures, so a netlist that grew past them would have to
+be shown to route first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Band
+     - Base
+     - Fast grade
+   * - Expected at the floorplan, 10% growth
+     - 50% to 56%
+     - 52% to 56%
+   * - Placed layout
+     - 49% to 57%
+     - 52% to 57%
+   * - Routed layout
+     - 51% to 55%
+     - 52% to 55%
+
+The base's target density of 0.60 packed the requantizer's products under
+weight bank 2 in run 24, and global routing left M2 a track over on four to
+seven gcell edges, most of them in one column beside a tap column (x = 201.8
+um, y = 83.2 to 90.6 um). A 10% smaller M2 reserve left seven, so the grade's placement
+aims at 0.55, which ended global routing with no overflow (run 25). The logic
+band keeps free space in the west, so the lower density costs little wire.
+
+Timing budget by path group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register path must fit 800 ps less 25 ps of setup uncertainty at the slow
+corner, with cell and wire delays derated by 5% late and 5% early, and SRAM
+cells by 10%, since their views are typical only. On a 218 ps SRAM read the
+10% takes 21.8 ps, and it takes 5 ps from the 50 ps setup check at an SRAM
+input. The groups follow the units, by the names of the registers or pins at
+each end, and ``scripts/report_groups.tcl`` reports them. The table gives run
+25's worst slack of each group at placement with ideal clocks (where repair
+aims 25 ps past the period), after the tree with propagated clocks, and on
+the routed layout's extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Group
+     - Placed (ps)
+     - After the tree (ps)
+     - Routed (ps)
+     - Worst routed path
+   * - MAC array and adder trees
+     - +40.6
+     - +24.4
+     - +18.3
+     - Lane 2's product to its adder tree
+   * - Box decoder
+     - +53.8
+     - +41.4
+     - +23.0
+     - Scale factor to the partial product
+   * - Requantizer products
+     - +40.4
+     - +28.7
+     - +25.2
+     - Channel 4's low product to its rounded sum
+   * - Sequencer
+     - +45.7
+     - +33.1
+     - +36.4
+     - Ingress word count to the runnable flags
+   * - IoU lanes and suppression loop
+     - +39.5
+     - +23.3
+     - +36.6
+     - Held box height to its area in lane 0
+   * - Pixel stream and ready
+     - +40.5
+     - +44.9
+     - +55.3
+     - ``pix_tlast`` to the ``pix_tready`` register, after the 360 ps input
+       budget
+   * - Detection output
+     - +58.8
+     - +40.3
+     - +63.8
+     - ``det_tready`` to the FIFO count, after the 324 ps input budget
+   * - SRAM writes and addresses
+     - +72.8
+     - +9.2
+     - +66.6
+     - Merged row word to row buffer bank 1's write data
+   * - Registers and AXI4-Lite, core side
+     - +80.9
+     - +61.7
+     - +96.6
+     - Frame cycle counter
+   * - Feeders and row buffers
+     - +108.5
+     - +65.5
+     - +99.8
+     - Kernel column to the feeder's lane index
+   * - Resets
+     - +159.5
+     - +144.9
+     - +175.2
+     - Core reset synchronizer to the settings registers
+   * - Clock gate enables
+     - +333.4
+     - +192.9
+     - +213.3
+     - Core reset synchronizer to the array's gate
+   * - SRAM reads
+     - +270.1
+     - +260.1
+     - +245.6
+     - Row buffer bank 0's read data to the merge register
+   * - Crossing between ``core_clk`` and ``lite_clk``
+     - +297.3
+     - +241.9
+     - +264.4
+     - Core reset synchronizer to the lite address register, within 800 ps
+   * - ``lite_clk`` registers and ports
+     - +407.7
+     - +396.7
+     - +404.7
+     - Read data to ``axil_rdata``, after the 801 ps output budget
+
+Every group closes on the routed layout with the first means, so no RTL
+change is planned. The means, in order, are synthesis at 800 ps with every
+Vt, repair at placement with all three Vts and 25 ps of margin, repair after
+the tree at the real clock arrivals, and repair again on the global route's
+wires. The tree stage's hold repair puts buffers in front of the SRAM inputs,
+which need 50 ps of hold at every corner, and the SRAM writes fell to +9.2 ps
+there. Repair on the global route's wires sized their drivers back to
++66.6 ps routed. Hold repair does not insert a buffer where it would break
+setup. The crossings between the clocks are timed at 800 ps, the interval
+between aligned edges, and ``lite_clk``'s own paths at 1,600 ps.
+
+The routed column is the layout tool's extraction. The first trial (run 22,
+routed with the pin placer's pins) read +28.7 ps of setup by the layout tool
+and +35.7 ps by sign-off's slack run, so sign-off has not read less than
+the layout tool on this design. No useful skew is planned.
+
+Should a group fail at sign-off by more than sizing and repair recover, the
+fallbacks are, in order, SLVT cells up to the cap, sizing, moving logic
+between the existing stages, and lowering the skew between its launch and
+capture. A register split is possible only in the MAC array, the
+requantizer and the decoder, and it is applied as a patch to a copy of
+release 1.1's sources, as release 1.1's change was, and proven on the locked
+bench, with the final netlist proved equal to the patched RTL. The IoU lanes
+and the store's read and write take no extra stage, because a box already
+takes the whole budget of 138 cycles (1 + 128 + 9). The pixel ready logic
+could be retimed only with the ingress's handshake, and is not expected to
+need it at +55.3 ps.
+
+The suppression loop keeps its nine cycles from the read of the last held
+candidate to the write of the outcome, and a box keeps 138 cycles against a
+full store, because the RTL is unchanged. The bench measures both.
+
+Vt share, power and drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells are capped at 35% of the cells, and the grade has no lower
+working limit of its own. Repair at placement sized about 1,750 of
+synthesis' SLVT cells to LVT or RVT, where they met timing at less leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage (run 25)
+     - Cells
+     - LVT, RVT, SLVT by count
+     - SLVT by area
+     - Cell area (um2)
+   * - Synthesis
+     - 46,818
+     - 18.3%, 69.0%, 12.7%
+     - 8.9%
+     - 6,701.5
+   * - Placed
+     - 50,504
+     - 22.6%, 69.1%, 8.3%
+     - 5.9%
+     - 7,627.3
+   * - After the tree
+     - 51,611
+     - 21.9%, 69.5%, 8.6%
+     - 6.4%
+     - 7,734.9
+   * - Routed
+     - 52,582
+     - 21.3%, 70.6%, 8.2%
+     - 6.0%
+     - 7,807.9
+
+The counts leave out taps and fill. The SRAM powers are fixed by the
+specification at 29 mW for the 11 macros (4 x 4.0, 4 x 2.5, 1.0 and
+2 x 1.0 mW) and do not follow the clock. The rest of release 1.1's workload
+power at 1.125 GHz, 77.3 - 29.0 = 48.3 mW, scales with the clock by
+1.25 / 1.125 = 1.111 to 53.7 mW, and with the routed cell area
+(7,972.1 against 7,683.9 um2, 1.037) to 55.7 mW. Sign-off computes power at
+the typical corner, where the leakage of the 3,449 more LVT cells is small
+against the switching power. The grade is therefore estimated at 84.7 mW.
+
+The block is fed at the same M9 pins through the same grid. If the drop
+follows the total current, it scales by 84.7 / 77.3 = 1.096. If the worst
+node lies in the logic band and follows only the logic's current, it scales
+by 55.7 / 48.3 = 1.153, which is the upper estimate in the table. Both are
+estimates on typical-only SRAM views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1 ECO, 1.125 GHz (run 14)
+     - Fast grade, by total power
+     - Fast grade, by logic power
+   * - Workload power
+     - 77.3 mW
+     - 84.7 mW
+     - 84.7 mW
+   * - Drop, ``VDD``
+     - 0.86%
+     - 0.94%
+     - 0.99%
+   * - Drop, ``VSS``
+     - 0.80%
+     - 0.88%
+     - 0.92%
+
+The drop stays under a third of the 3% budget.
+
+Hold
+~~~~
+
+Hold is checked at the fast corner with 8 ps of uncertainty, the 5% early
+derate and 10% on the SRAMs, in the functional and the shift mode. The SRAM
+inputs need 50 ps of hold at every corner (55 ps with the SRAM derate). The
+tree stage repairs hold with 15 ps of margin in both modes at once, because
+the flow leaves the test controls free, and the routed stage repairs again on
+the extracted wires wherever less than 10 ps is left. In run 25 the tree
+stage added 827 hold buffers, and the routed layout kept 13.8 ps of hold at
+the fast corner by the layout tool's extraction. Sign-off read +10.0 ps of
+hold on run 22's layout, in both modes at the fast corner, against +12.8 ps by
+the layout tool. Hold is not expected to need more than the base's means.
+
+Clock
+~~~~~
+
+The clock tree is built as in the base, from the same pin, trunk rule and
+root rule, with the same buffers, skew target and wire model. None of the
+tree builder's settings depends on the period. The period reaches the tree
+only through the sinks' places, which timing-driven placement and repair
+move.
+
+The compact derivative's insertion came out 18 ps over its estimate, and
+``scripts/report_clock_levels.tcl`` found where it went. It splits the mean
+and the latest arrival at the slow corner, on the routed layout's extracted
+wires, into the trunk, the root buffer and each level of the tree. The
+compact's latest sink was 3.0 ps over release 1.1's base and its mean
+5.3 ps over.
+
+.. list-table:: Mean arrival at the slow corner by stage (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage
+     - Release 1.1 base
+     - Compact (run 20)
+     - Difference
+   * - Trunk, pin to root buffer
+     - 43.4 (170 um, one repeater)
+     - 29.8 (136 um, none)
+     - -13.6
+   * - Root buffer, BUFx24
+     - 34.4
+     - 38.5
+     - +4.2
+   * - Levels 1 and 2
+     - 77.3
+     - 73.6
+     - -3.7
+   * - Level 3
+     - 42.6
+     - 41.5
+     - -1.1
+   * - Levels 4 and 5
+     - 13.6
+     - 33.3
+     - +19.7
+   * - Mean sink arrival
+     - 211.3
+     - 216.6
+     - +5.3
+   * - Latest sink
+     - 235.0
+     - 238.0
+     - +3.0
+
+The compact's shorter trunk saved 13.6 ps on the mean, but it had no
+repeater, so the root buffer saw a 63 ps input slew (27 ps in the base) and
+took 4.2 ps longer on the mean. Below it the tree builder took 5,175 sinks
+through four levels or more against 2,162 in the base (mean depth 4.86 cells
+against 4.36), which added 19.7 ps to the mean. On the latest sink, row buffer
+bank 2's clock pin, a BUFx4f at level 2 drove the row buffer branch where the
+base has a BUFx6f at about the same load, which cost 15.2 ps, and the slower
+root another 5.3 ps. The compact's estimate scaled only the wire with the
+path length, so it missed the extra levels, the slower root and the smaller
+level-2 buffer.
+
+The fast grade keeps the base's trunk, repeater and root, so the trunk and
+root take about release 1.1's 77.8 ps. The tree below them is estimated from
+the base's routed figures plus the difference between the two tree stages'
+reports, which use the same placement estimate. Run 25's tree stage read a
+mean of 208.5 ps and a latest sink of 238.8 ps, against 203.1 and 237.8 ps
+for the base. From the tree stage to the routed layout the base's mean rose
+by 8.2 ps and its latest sink fell by 2.8 ps, and the compact's rose by 15.1
+and 7.5 ps, so the estimate is good to about 7 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``core_clk`` at the slow corner
+     - Release 1.1 base, routed
+     - Fast grade, estimate
+     - Limit
+   * - Mean sink arrival
+     - 211.3 ps
+     - 217 ps, within 7 ps
+     -
+   * - Latest sink, insertion
+     - 235.0 ps
+     - 236 ps, within 7 ps
+     - 350 ps
+   * - Skew, latest less earliest sink
+     - 39.7 ps
+     - About 33 ps
+     - 80 ps
+
+Run 25's tree stage read a skew of 36.5 ps. From the tree stage to the routed
+layout the base's skew fell from 43.3 to 39.7 ps (release 1.0's tree stage
+and release 1.1's routed layout) and the compact's from 42.1 to 37.2 ps, so
+the grade's routed skew is expected at about 33 ps, 4.1% of the period. ``lite_clk`` keeps
+its seven delay buffers, which place its registers within 8 ps of the core
+clock's mean at the tree stage. The chip balances its tree to the grade's
+views, whose insertion is given in the integration guide.

@@ -1,0 +1,219 @@
+Runs 22 to 25: fast grade trials and closure
+============================================
+
+These runs laid out the fast grade, ``arcus_det_fast``: release 1.1's
+sources synthesized and laid out at 800 ps in release 1.1's slot (the
+specification, section Fast grade, and ``flow/fast.tcl``). Runs 22 to 24
+were trials made while that section was written. The section was reviewed
+after run 24 (rows FG-1 to FG-15 of the design review), and run 25 is the
+first run routed after the review. Slack is by the layout tool unless a
+line says sign-off.
+
+First trial (run 22)
+--------------------
+
+Run 22 took the base's settings with only the period changed. Synthesis at
+800 ps gave 46,818 standard cells with every Vt (18.3% LVT, 12.7% SLVT by
+count). Placement met the period with 37.1 ps to spare at ideal clocks, the
+tree stage read 21.0 ps of setup and 14.7 ps of hold at the fast corner, and
+global routing ended with no overflow. The make target that ran the trial
+went on to detailed routing, so run 22 was routed before the review, against
+the plan's order. It ended with no router violation at 53.6% and read
++28.7 ps of setup and +12.8 ps of hold.
+
+Sign-off's slack and electrical checks (``--only slack,electrical``) on
+run 22 read::
+
+    PASS  slack        42 of 42 items passed, 601 s
+    FAIL  electrical   12 of 13 items passed, 600 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: pix_tlast
+    figures: period_ns=0.8 setup_slack_ns=0.035749 hold_slack_ns=0.01001
+
+Repair on the global route's wires had taken the buffer of ``pix_tlast``
+out and driven an inverter and an AND gate from the pin. The new slot check
+also failed, since the pin placer's result follows the netlist::
+
+    check_abstract: fail pins: 260 pins compared (2 special), 308 shapes, 225 differ, first axil_araddr[10] (placement)
+
+Release 1.1's pins and kept port buffers (runs 23 and 24)
+---------------------------------------------------------
+
+Run 23 took the pins from ``flow/fast_pins.tcl``, which
+``scripts/slot_pins.py`` writes from release 1.1's routed layout. The slot
+check then passed on the tree stage's layout (outline, 260 pins, 11 macros,
+the grid's 25,564 wires and 88,942 vias). Run 24 also marked the 244 port
+buffers and their nets don't-touch after placement (``keep_port_buffers``).
+
+Run 24's global routing left overflow, four edges before repair and seven
+after it. The congestion report's six entries lie one track over the
+adjusted capacity, five of them in one gcell column at x = 201.8 um,
+y = 83.2 to 90.6 um::
+
+    M2              540041         78780           14.59%             1 /  0 /  4
+    M4              845479        186710           22.08%             1 /  0 /  3
+    route: global route overflow 7 after repair
+
+The cells around that column are channel 3 of the requantizer (28 of its
+registers and the XOR and XNOR cells of its products) under weight bank 2,
+beside a tap column at x = 201.8 um. A 10% smaller M2 reserve (0.45) on the same
+tree stage left seven edges over. Two lower target densities on run 24's
+netlist, run to global routing, both ended with no overflow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Target density
+     - Overflow, before and after repair
+     - Setup after the tree (ps)
+     - Setup after repair (ps)
+     - Hold at FF after repair (ps)
+   * - 0.60 (run 24)
+     - 4, 7
+     - 16.9
+     - 12.3
+     - 14.4
+   * - 0.55
+     - 0, 0
+     - 9.2
+     - 15.7
+     - 13.7
+   * - 0.50
+     - 0, 0
+     - 27.2
+     - 13.9
+     - 11.8
+
+The density of 0.55 removes the overflow with the better setup and hold
+after repair, and it was taken.
+
+Closure (run 25)
+----------------
+
+Run 25 adds the density of 0.55 and the base's routed band top of 55% (FG-12).
+Global routing ended with no overflow before and after repair, detailed
+routing with no violation, and the routed layout holds the slot::
+
+    route: global route overflow 0 after repair
+    route: 0 router violations
+    final: cells 7972.1 um2, macros 17863.3 um2, core 48212.0 um2, utilization 53.6%
+    final: 52582 logic cells, LVT 21.3%, RVT 70.6%, SLVT 8.2%
+    final: func, slow corner, setup 18.3 ps, hold 30.8 ps
+    final: func, fast corner, setup 201.7 ps, hold 13.8 ps
+    final: core_clk at the slow corner, 8551 sinks, insertion 191.7 to 226.4 ps, skew 34.7 ps
+
+``scripts/report_groups.tcl`` gave each group's worst slack at the slow
+corner, from placement to the routed layout's extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Group
+     - Run 22, after the tree
+     - Run 25, placed
+     - Run 25, after the tree
+     - Run 25, routed
+     - Routed worst end
+   * - MAC array and adder trees
+     - +28.2
+     - +40.6
+     - +24.4
+     - +18.3
+     - lane 2 tree
+   * - Box decoder
+     - +29.5
+     - +53.8
+     - +41.4
+     - +23.0
+     - partial product
+   * - Requantizer products
+     - +28.8
+     - +40.4
+     - +28.7
+     - +25.2
+     - channel 4 rounded sum
+   * - Sequencer
+     - +34.1
+     - +45.7
+     - +33.1
+     - +36.4
+     - runnable flags
+   * - IoU lanes and suppression loop
+     - +22.3
+     - +39.5
+     - +23.3
+     - +36.6
+     - lane 0 held area
+   * - Pixel stream and ready
+     - +39.1
+     - +40.5
+     - +44.9
+     - +55.3
+     - ``pix_tready`` register
+   * - Detection output
+     - +78.9
+     - +58.8
+     - +40.3
+     - +63.8
+     - egress FIFO count
+   * - SRAM writes and addresses
+     - +21.0
+     - +72.8
+     - +9.2
+     - +66.6
+     - row buffer bank 1 write data
+   * - SRAM reads
+     - +224.3
+     - +270.1
+     - +260.1
+     - +245.6
+     - merge register
+
+Run 22's column counts the clock gate enables, the resets and the AXI4-Lite
+paths under the groups of their registers, so it has no rows for them. In run
+25 they hold +213.3, +175.2 and +96.6 ps routed, the crossing between the
+clocks +264.4 ps and ``lite_clk``'s own paths +404.7 ps.
+
+.. list-table:: Before and after
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Run 22
+     - Run 24
+     - Run 25
+     - Limit
+   * - Pins against release 1.1
+     - 225 of 258 moved
+     - Equal
+     - Equal
+     - Equal
+   * - Global route overflow after repair
+     - 0
+     - 7
+     - 0
+     - 0
+   * - Setup at SS, layout tool
+     - +28.7 ps
+     - Not routed
+     - +18.3 ps
+     - 0
+   * - Hold at FF, layout tool
+     - +12.8 ps
+     - Not routed
+     - +13.8 ps
+     - 0
+   * - Utilization, routed
+     - 53.6%
+     - Not routed
+     - 53.6%
+     - 52% to 55%
+   * - SLVT, routed
+     - 7.5%
+     - Not routed
+     - 8.2%
+     - 35%
+
+Not checked in these runs: sign-off's other checks on run 22, and the
+power, drop and DRC of any trial. Run 22's layout was discarded.
