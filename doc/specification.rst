@@ -1444,7 +1444,12 @@ and 7.5 ps, so the estimate is good to about 7 ps.
 Run 25's tree stage read a skew of 36.5 ps. From the tree stage to the routed
 layout the base's skew fell from 43.3 to 39.7 ps (release 1.0's tree stage
 and release 1.1's routed layout) and the compact's from 42.1 to 37.2 ps, so
-the grade's routed skew is expected at about 33 ps, 4.1% of the period. ``lite_clk`` keeps
+the grade's routed skew is expected at about 33 ps, 4.1% of the period. On
+run 25's routed layout the project's clock tree check read an insertion of
+241.1 ps and a skew of 35.5 ps for ``core_clk`` at the slow corner, 5.1 and
+2.5 ps over the estimates and 108.9 ps and 44.5 ps under the limits. The
+clock level report on the same layout read a mean of 215.6 ps, 79.0 ps of it
+in the trunk and the root, and a mean depth of 4.36 cells, as in the base. ``lite_clk`` keeps
 its seven delay buffers, which place its registers within 8 ps of the core
 clock's mean at the tree stage. The chip balances its tree to the grade's
 views, whose insertion is given in the integration guide.
