@@ -40,13 +40,18 @@ Targets
    * - ``check-reset-x``
      - No unknown control output
      - The RTL and the netlist released from reset after an unknown start
+   * - ``fast-slot-check``
+     - Equal to release 1.1
+     - The fast grade's outline, pins, macros and power grid against release
+       1.1's routed layout, and its LEF against release 1.1's, byte for byte
 
 The instance band is the project's own tolerance of 20% around the planned
 50,000, which is the size that chose the number of lanes. The 100,000 cell
 ceiling in the sign-off limits is a separate bar. The utilization band is 2%
 either side of the 53% that sized the core. It stands in the flow settings as
 ``routed_utilization_band``, and the compact derivative's settings, which
-``make compact-checks`` reads, set it to 65% to 70%.
+``make compact-checks`` reads, set it to 65% to 70%. The fast grade's, which
+``make fast-checks`` reads, set it to 52% to 55%.
 
 Running the checks
 ------------------
@@ -204,3 +209,8 @@ check to fail on its edit with the given line.
    * - ``check-reset-x``
      - The AXI4-Lite slave's busy flag left out of its reset, and its
        ``axil_irq`` register left out of its reset
+   * - ``fast-slot-check``
+     - ``tests/abstract/run.sh``, on release 1.1's ECO revision: a pin moved
+       by one track, a pin on another layer, a moved macro, a missing M8
+       strap, a LEF pin moved by one track, a wider LEF size, a DEF without
+       its pins and a missing LEF

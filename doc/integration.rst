@@ -14,7 +14,7 @@ Revisions
 ---------
 
 Four revisions of the full-size block exist, two of release 1.0 and two of
-release 1.1, and one compact derivative of release 1.1. Each release
+release 1.1, with a compact derivative and a fast grade of release 1.1. Each release
 has a base revision, signed off at 1.08 GHz, and an ECO revision made from
 the base's routed database by timing ECO rounds that swap threshold voltages,
 resize and buffer, signed off at 1.125 GHz. Release 1.1 adds one read-only
@@ -26,6 +26,10 @@ routed below M8, with no other cell moved. The compact derivative,
 included, and its ports in a smaller floorplan (Arcus-DET specification,
 section Compact derivative). It is synthesized and laid out from release
 1.1's sources at 888.889 ps and signed off at 1.125 GHz with no timing ECO.
+The fast grade, ``arcus_det_fast``, has release 1.1's function in release
+1.1's slot. It is synthesized and laid out from release 1.1's sources at
+800 ps and signed off at 1.25 GHz (Arcus-DET specification, section Fast
+grade).
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +59,10 @@ section Compact derivative). It is synthesized and laid out from release
      - 888.889 ps (1.125 GHz)
      - ``arcus_det_compact``
      - The RTL of release 1.1, through the whole flow in a smaller floorplan
+   * - Fast grade
+     - 800 ps (1.25 GHz)
+     - ``arcus_det_fast``
+     - The RTL of release 1.1, through the whole flow in release 1.1's slot
 
 Release 1.1 differs from 1.0 only by the register. Release 1.2 consists of
 the two 1.1 revisions, unchanged, and the compact derivative. The existing
@@ -62,11 +70,16 @@ camera chip takes a 1.1 revision as before, the base for every product mode
 at 1.08 GHz and the ECO for the higher-resolution sensor mode at 1.125 GHz
 once it is qualified. The ECO revisions also run at the base's rate. The
 cost-reduced chip takes the compact derivative, which serves both rates.
+Release 1.3 adds the fast grade, which the faster grade of the camera chip
+takes at 1.25 GHz. It serves 1.08 and 1.125 GHz too, and it fits any floorplan
+made for release 1.x.
 
 The four 1.x revisions share the outline, the pins and their order, the
 power grid and its pins on M9, and the clock roots and trunks, so the LEF
 abstract of every 1.x revision is the same and you can swap one for another
-without touching the floorplan. The compact derivative differs from them in
+without touching the floorplan. The fast grade's abstract is the same file,
+byte for byte, and its pins, macros and power grid are release 1.1's, so it
+drops into the same place. The compact derivative differs from them in
 outline, pin positions and power pins, and its abstract differs with them. The
 supply is the same in every level, one ``VDD`` and ``VSS``. The levels differ
 in timing, and 1.1 and the derivative in their netlists, so the chip's timing
@@ -646,3 +659,130 @@ compares them with the derivative's sign-off run, as ``make r11-views-check``
 does for the 1.1 base. Against run 20 the views read setup at SS 0.251 ps
 below sign-off and hold at FF equal to it in func, and hold 0.285 ps above it
 in shift, all within the 1 ps bar.
+
+Fast grade
+----------
+
+The fast grade, ``arcus_det_fast``, is the level for the faster grade of the
+camera chip at 1.25 GHz. It has release 1.1's function, ports, pins, abstract,
+supply, resets, test pins, port drivers, load, clock uncertainty and derates,
+so the sections Pins, Resets and Power apply to it, except for the power
+figures. Its LEF is
+release 1.1's, byte for byte, and its GDS has release 1.1's outline, pins and
+power grid, so you can put it in place of a 1.x revision without touching the
+chip's floorplan, routing or grid. It differs in its netlist, its timing
+views, its clock insertion and its power. The figures in this section come
+from the views of run 25's layout.
+
+Clocks
+~~~~~~
+
+Both clocks enter at release 1.1's pins, and the trees are built as in
+release 1.x, with the same trunk and root rule. ``clk`` reaches 8,551 sinks
+and ``lite_clk`` 97. ``make fast-views`` prints the figures in the table as it
+writes the views.
+
+.. list-table:: Clock insertion from the pin to the sinks, without on-chip variation, views of run 25
+   :header-rows: 1
+   :widths: 16 12 20 28 24
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Range (ps)
+     - Release 1.1 mean, run 14 (ps)
+   * - ``clk``
+     - SS
+     - 207.5
+     - 198.4 to 233.3
+     - 201.4
+   * - ``clk``
+     - TT
+     - 160.7
+     - 152.8 to 179.2
+     - 154.8
+   * - ``clk``
+     - FF
+     - 136.0
+     - 127.9 to 151.1
+     - 130.3
+   * - ``lite_clk``
+     - SS
+     - 192.9
+     - 191.7 to 194.6
+     - 194.9
+   * - ``lite_clk``
+     - TT
+     - 144.0
+     - 142.3 to 146.1
+     - 145.2
+   * - ``lite_clk``
+     - FF
+     - 117.2
+     - 114.9 to 119.5
+     - 117.9
+
+The mean insertion of ``clk`` is 5.7 to 6.1 ps later than release 1.1's at
+every corner, and that of ``lite_clk`` 0.7 to 2.0 ps earlier. The chip's tree
+must deliver ``clk`` and ``lite_clk`` to the block's pins with their rising
+edges aligned, as for release 1.x, and balance its own sinks to the fast
+grade's mean insertion in this table. A chip that takes the fast grade in
+place of a 1.x revision keeps its floorplan and rebalances its tree by these
+few picoseconds.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are the same shares of the period as release 1.x's, and the table
+gives them at 800 ps (1.25 GHz). The block is timed at 800 ps, and its
+views' constraints carry the budgets of that period. At 1.125 and 1.08 GHz
+the chip's budget and the block's share of the longer period are both larger,
+so timing at 800 ps covers the slower rates, and the tables of section Port
+budgets and of the compact derivative give their values. In shift mode both
+clocks run at 10 ns, and the scan ports keep 40% of that period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Share
+     - Clock
+     - 1.25 GHz (ps)
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``, ``pix_tready``
+     - 45.0%
+     - ``clk``
+     - 360.0
+   * - ``det_tdata``, ``det_tvalid``, ``det_tlast``, ``det_tready``
+     - 40.5%
+     - ``clk``
+     - 324.0
+   * - ``axil_*``
+     - 50.0625%
+     - ``lite_clk`` at 1,600 ps
+     - 801.0
+   * - ``scan_in``, ``scan_out``
+     - 40.0%
+     - ``clk``
+     - 320.0
+   * - ``scan_lite_in``, ``scan_lite_out``
+     - 40.0%
+     - ``lite_clk``
+     - 640.0
+   * - ``scan_*`` in shift mode
+     - 40.0%
+     - ``clk`` and ``lite_clk`` at 10 ns
+     - 4,000.0
+   * - ``rst_n``, ``lite_rst_n``
+     - 50.0%
+     - ``clk``, as a maximum delay from the pin
+     - 400.0
+
+Views
+~~~~~
+
+``make fast-views`` writes the fast grade's views into ``build/fast/views/``
+from its routed database at 800 ps, with the names and contents of the table
+in section Views. ``make fast-views-check`` reads them back and compares them
+with the fast grade's sign-off run, and ``make fast-slot-check`` compares the
+routed layout and the LEF with release 1.1's.
