@@ -195,6 +195,38 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 67.0% (compact)
+   * - `22 <22_fast_grade.rst>`_, fast grade at 800 ps, base settings (trial)
+     - final, GDS
+     - 28.7
+     - 0
+     - 12.8
+     - 0
+     - 0 (router)
+     - 53.6%
+   * - `23 <22_fast_grade.rst>`_, fast, release 1.1's pins (trial)
+     - cts
+     - 27.4
+     - 0
+     - 15.0
+     -
+     -
+     - not measured
+   * - `24 <22_fast_grade.rst>`_, fast, port buffers kept (trial)
+     - global route
+     - 12.3
+     - 0
+     - 14.4
+     - 7
+     -
+     - not measured
+   * - `25 <22_fast_grade.rst>`_, fast, density 0.55
+     - final, GDS
+     - 18.3
+     - 0
+     - 13.8
+     - 0
+     - 0 (router)
+     - 53.6%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
