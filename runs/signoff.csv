@@ -61,6 +61,21 @@ arcus_det_eco_r11,setup_slack_ns,0.017294
 arcus_det_eco_r11,synth_cells,44859
 arcus_det_eco_r11,timed_endpoints,38399
 arcus_det_eco_r11,wire_length_um,481541
+arcus_det_fast,bench_mac_util_pct,98.85
+arcus_det_fast,bench_nms_box_cycles,138
+arcus_det_fast,cell_area_um2,7807.94
+arcus_det_fast,core_area_um2,48212
+arcus_det_fast,die_area_um2,50166.9
+arcus_det_fast,excepted_endpoints,28
+arcus_det_fast,exceptions,6
+arcus_det_fast,hold_slack_ns,0.012488
+arcus_det_fast,max_delays_ns,5.4
+arcus_det_fast,period_ns,0.8
+arcus_det_fast,power_mw,82.3574
+arcus_det_fast,setup_slack_ns,0.023915
+arcus_det_fast,synth_cells,46818
+arcus_det_fast,timed_endpoints,38399
+arcus_det_fast,wire_length_um,499386
 arcus_det_r11,bench_mac_util_pct,98.85
 arcus_det_r11,bench_nms_box_cycles,138
 arcus_det_r11,cell_area_um2,7683.91
