@@ -1239,8 +1239,9 @@ between aligned edges, and ``lite_clk``'s own paths at 1,600 ps.
 
 The routed column is the layout tool's extraction. The first trial (run 22,
 routed with the pin placer's pins) read +28.7 ps of setup by the layout tool
-and +35.7 ps by sign-off's slack run, so sign-off has not read less than
-the layout tool on this design. No useful skew is planned.
+and +35.7 ps by sign-off's slack run, and on run 25's layout sign-off read
++23.9 ps against the layout tool's +18.3 ps (run 26), on the same MAC array
+path. No useful skew is planned.
 
 Should a group fail at sign-off by more than sizing and repair recover, the
 fallbacks are, in order, SLVT cells up to the cap, sizing, moving logic

@@ -217,3 +217,39 @@ clocks +264.4 ps and ``lite_clk``'s own paths +404.7 ps.
 
 Not checked in these runs: sign-off's other checks on run 22, and the
 power, drop and DRC of any trial. Run 22's layout was discarded.
+
+Sign-off (run 26)
+-----------------
+
+Run 26 is the whole sign-off run of run 25's layout on commit 5e2d115, with
+``--record``, which wrote the level's 15 rows in ``signoff.csv``. It took
+81 minutes and ended in SIGNOFF PASS::
+
+    PASS  slack        42 of 42 items passed, 1507 s
+    PASS  ir           2 of 2 items passed, 2618 s
+    PASS  drc          3 of 3 items passed, 4783 s
+    PASS  mutants      2 of 2 items passed, 4869 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=82.357 period_ns=0.8 setup_slack_ns=0.023915 hold_slack_ns=0.012488 ...
+    SIGNOFF PASS arcus_det_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup end is the one that the layout tool named, lane 2's product
+into its adder tree, at +23.9 ps against +18.3 ps by the layout tool, and
+hold is +12.5 ps at FF against +13.8 ps. The static drop read 0.932% on
+``VDD`` and 0.860% on ``VSS``, both at the table macro, against the
+section's estimates of 0.94% and 0.88% by total power, and the workload's
+power 82.4 mW against the estimate of 84.7 mW. Coverage is 99.39% of lines
+and 98.65% of branches, and 27 of 30 and 19 of 20 mutants were caught, as
+for release 1.1.
+
+On the same layout the own checks passed (insertion 241.1 ps and skew
+35.5 ps for ``core_clk`` at SS, SLVT 8.2%, utilization 53.59%, 52,593
+instances, layers, 17 chains shifting, the four-state reset of the RTL and the
+netlist, the floorplan check), the final netlist was proved equal to release
+1.1's RTL (exit 0), the slot check passed with the LEF byte-identical to
+release 1.1's, and the views read back within 0.1 ps of run 26::
+
+    views_compare: func   SS     setup      23.915         23.915      +0.000 pass
+    views_compare: func   FF     hold       12.583         12.488      +0.095 pass
+
+No violation was left, so no ECO stage was run on the routed database.

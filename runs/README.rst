@@ -227,6 +227,14 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0 (router)
      - 53.6%
+   * - `26 <22_fast_grade.rst>`_, fast grade at 800 ps, sign-off
+     - final, GDS
+     - 23.9
+     - 0
+     - 12.5
+     - 0
+     - 0
+     - 53.6%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11

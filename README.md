@@ -27,8 +27,23 @@ stand as a facing pair at the southeast corner under the table, because the
 1.x east stack no longer fits below the north row (Arcus-DET specification,
 section Compact derivative). The 1.1 revisions are unchanged.
 
+Release 1.3 adds the fast grade, `arcus_det_fast`, for the faster grade of the
+camera chip at 1.25 GHz: release 1.1's function in release 1.1's slot, with
+the same die, macros, pins, power grid and LEF abstract, byte for byte, so
+chip integration changes only the timing views. It is built by the same stage
+scripts from release 1.1's sources with its own settings (`flow/fast.tcl`),
+synthesized and laid out at 800 ps with every Vt, and signed off at 1.25 GHz
+with no timing ECO and no RTL change (Arcus-DET specification, section Fast
+grade). The bench's workload frame, 320 x 32 pixels through the reference
+program, takes 351,064 core cycles from its first pixel to its trailer. A
+320 x 192 frame is six such bands, about 2.11 million cycles, so at 1.25 GHz
+the engine keeps up with about 590 frames a second (534 at 1.125 GHz and 513
+at 1.08 GHz). That figure scales the bench's band by six and leaves out the
+edge rows of a full frame, which the bench does not run.
+
 ![Routed layout of the 1.0 base, run 10; the 1.1 cells are marked in runs/images/13_functional_eco.png](doc/images/arcus_det_routed.png)
 ![Routed layout of the compact derivative, run 18, at the same scale](doc/images/arcus_det_compact_routed.png)
+![Routed layout of the fast grade, run 25, at the same scale](doc/images/arcus_det_fast_routed.png)
 
 ## Targets and results
 
@@ -41,58 +56,55 @@ sign-off run of run 18's layout on commit 647481b, in which every check but
 run on the checks that give figures then wrote it), with the own checks, the
 equivalence proof and the views' read-back on the same layout. Run 21, the
 release run of commit 61fc2f9, rebuilt that layout byte for byte and gave
-the same figures with SIGNOFF PASS. Records are in
-[runs/](runs/README.rst).
+the same figures with SIGNOFF PASS. The fast column comes from run 26, the
+whole sign-off run of run 25's layout on commit 5e2d115 with `--record`, which
+wrote its rows in runs/signoff.csv, with the own checks, the equivalence
+proof, the slot check and the views' read-back on the same layout. Records
+are in [runs/](runs/README.rst).
 
-| Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | Compact, 1.125 GHz | From |
-|---|---|---|---|---|---|---|---|
-| Core clock | 925.926 ps, ECO and compact 888.889 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +29.3 ps at SS, hold +10.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +24.1 ps at SS, hold +14.0 ps at FF | sign-off slack, func and shift |
-| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | sign-off sdc |
-| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.86%, VSS 0.89% | sign-off ir |
-| Power, workload | reported | 75.3 mW | 77.2 mW | 75.3 mW | 77.3 mW | 77.1 mW | sign-off power |
-| Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 238.1 ps core_clk, 214.0 ps lite_clk | own check |
-| Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 37.2 ps core_clk, 1.3 ps lite_clk | own check |
-| SLVT share | at most 35% of cells | 8.0% | 8.7% (504 cells swapped) | 7.9% | 8.7% (the same 504 cells swapped) | 7.3% | own check |
-| Utilization and outline | 53%, 3:2; compact 65% or more | 53.28%, core 268.92 x 179.28 um | same | 53.33%, same outline | same | 66.98%, core 239.76 x 159.84 um | own check |
-| Die area | 49,660 to 50,170 um2; compact at most 42,000 um2 | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 | 50,167 um2 | 50,167 um2 | 40,068 um2 (244.08 x 164.16 um) | sign-off goals |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | same | same | same | no signal above M7, supply pins on M9 | own check |
-| Instances | about 50,000 | 50,947 (50,936 cells, 11 macros) | 50,947 | 51,125 (51,114 cells, 11 macros) | 51,125 | 51,300 (51,289 cells, 11 macros) | own check |
-| ECO disturbance | 1.1 base: added and moved at most 504; ECO: at most 3% of its base | | 0 added, 0 moved, 504 resized | 178 added, 0 moved, 0 resized, 0 removed | 0 added, 0 moved, 504 resized; against 1.0: 178 added, 504 resized | no ECO | own check and sign-off frozen |
-| Cells (synthesis) | at most 100,000 | 44,960 | same netlist | 44,859 | same netlist | 45,871 | sign-off size |
-| MAC use, workload | at least 85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | bench, FIGURE mac_util_pct |
-| Cycles a box, full store | at most 138 | 138 | 138 | 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | 99.39% and 98.65% | same RTL and bench | 99.39% and 98.65% | sign-off coverage |
-| Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of 30 (90%), 19 of 20 (95%) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off drc |
-| LVS | clean | pass | pass | pass | pass | pass | sign-off lvs |
-| Equivalence | netlist equal to the RTL | proved | proved against the base | proved against the patched RTL | proved against the 1.1 base | final netlist proved against the patched RTL | own proof and sign-off equiv, rtl |
-| Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | 17 chains shift | own scan shift simulation |
-| Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | none unknown, `OVERFLOW_COUNT` reads 0 | own four-state run, RTL and netlist |
-| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | setup -0.251 ps, hold +0.000 ps, func and shift | own read-back |
+| Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | Compact, 1.125 GHz | Fast, 1.25 GHz | From |
+|---|---|---|---|---|---|---|---|---|
+| Core clock | 925.926 ps, ECO and compact 888.889 ps, fast 800 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +29.3 ps at SS, hold +10.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +24.1 ps at SS, hold +14.0 ps at FF | setup +23.9 ps at SS, hold +12.5 ps at FF | sign-off slack, func and shift |
+| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | sign-off sdc |
+| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.86%, VSS 0.89% | VDD 0.93%, VSS 0.86% | sign-off ir |
+| Power, workload | reported | 75.3 mW | 77.2 mW | 75.3 mW | 77.3 mW | 77.1 mW | 82.4 mW | sign-off power |
+| Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 238.1 ps core_clk, 214.0 ps lite_clk | 241.1 ps core_clk, 203.6 ps lite_clk | own check |
+| Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 37.2 ps core_clk, 1.3 ps lite_clk | 35.5 ps core_clk, 2.6 ps lite_clk | own check |
+| SLVT share | at most 35% of cells | 8.0% | 8.7% (504 cells swapped) | 7.9% | 8.7% (the same 504 cells swapped) | 7.3% | 8.2% | own check |
+| Utilization and outline | 53%, 3:2; compact 65% or more; fast 52% to 55% in the 1.x core | 53.28%, core 268.92 x 179.28 um | same | 53.33%, same outline | same | 66.98%, core 239.76 x 159.84 um | 53.59%, release 1.1's outline | own check |
+| Die area | 49,660 to 50,170 um2; compact at most 42,000 um2 | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 | 50,167 um2 | 50,167 um2 | 40,068 um2 (244.08 x 164.16 um) | 50,167 um2 (273.24 x 183.60 um) | sign-off goals |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | same | same | same | no signal above M7, supply pins on M9 | no signal above M7, supply pins on M9 | own check |
+| Instances | about 50,000 | 50,947 (50,936 cells, 11 macros) | 50,947 | 51,125 (51,114 cells, 11 macros) | 51,125 | 51,300 (51,289 cells, 11 macros) | 52,593 (52,582 cells, 11 macros) | own check |
+| ECO disturbance | 1.1 base: added and moved at most 504; ECO: at most 3% of its base | | 0 added, 0 moved, 504 resized | 178 added, 0 moved, 0 resized, 0 removed | 0 added, 0 moved, 504 resized; against 1.0: 178 added, 504 resized | no ECO | no ECO | own check and sign-off frozen |
+| Cells (synthesis) | at most 100,000 | 44,960 | same netlist | 44,859 | same netlist | 45,871 | 46,818 | sign-off size |
+| MAC use, workload | at least 85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | bench, FIGURE mac_util_pct |
+| Cycles a box, full store | at most 138 | 138 | 138 | 138 | 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | 99.39% and 98.65% | same RTL and bench | 99.39% and 98.65% | 99.39% and 98.65% | sign-off coverage |
+| Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of 30 (90%), 19 of 20 (95%) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | sign-off drc |
+| LVS | clean | pass | pass | pass | pass | pass | pass | sign-off lvs |
+| Equivalence | netlist equal to the RTL | proved | proved against the base | proved against the patched RTL | proved against the 1.1 base | final netlist proved against the patched RTL | final netlist proved against the patched RTL | own proof and sign-off equiv, rtl |
+| Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | 17 chains shift | 17 chains shift | own scan shift simulation |
+| Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | none unknown, `OVERFLOW_COUNT` reads 0 | none unknown, `OVERFLOW_COUNT` reads 0 | own four-state run, RTL and netlist |
+| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | setup -0.251 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.095 ps, func and shift | own read-back |
+| Slot | fast: release 1.1's outline, pins, macros, grid and LEF | | | | | | equal, LEF byte-identical | own slot check |
 
 ## Status
 
-All five levels are signed off. **Release 1.2 is commit 61fc2f9.** On a
-clean clone of it with `build/` empty, one `make signoff
-SIGNOFF_FLAGS=--release` (run 21, 126 minutes) built the 1.1 base, the 1.1
-ECO revision and the compact derivative with their proofs and views, gave
-SIGNOFF PASS for `arcus_det_r11` and `arcus_det_eco_r11` (30 checks each)
-and for `arcus_det_compact` (29 checks), record included, and passed every
-own check and the views' read-back. The 1.1 revisions' figures equal run
-14's, and the derivative's equal run 20's. Release 1.1 is commit 1f40445
-(run 14) and release 1.0 is commit 4a652bf (runs 10 and 12). `make
-signoff-1.0` builds the 1.0 revisions and runs their sign-off; its whole
-sign-off was not run again after release 1.0. The flow changes of release
-1.2 leave the 1.x layouts as they were: in run 21 the 1.0 base's placed and
-final DEF and the 1.1 base's final DEF are byte-identical to those of
-release 1.1's build. After the release, commit 1ae3354 changed
-make files only (the compact period and each die size are now derived, the
-stamps' temporary files are per make call, one floorplan check command) and
-`scripts/drop_map.py`; rerun on the development build it left the compact
-netlist and the base's placed DEF unchanged, but no release run was repeated
-on it. The other commits after 61fc2f9 change only documents. CI (`.ci/run`
-on a clean clone, empty HOME) passed on commit 1ae3354 in 14 minutes; the
-commits after it change only documents. signoff/pending is empty.
+All six levels are signed off. The fast grade, `arcus_det_fast`, gave
+SIGNOFF PASS with 28 checks (run 26, the whole sign-off run of run 25's
+layout on commit 5e2d115, with `--record`, whose rows commit b51bf97 holds),
+and every own check, the equivalence proof, the slot check against release
+1.1 and the views' read-back passed on the same layout. Release 1.3, one
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit b51bf97
+with `build/` empty (run 27), is running, so release 1.2 (commit 61fc2f9)
+is the latest release until it ends. Release 1.1 is commit 1f40445 (run
+14) and release 1.0 is commit 4a652bf (runs 10 and 12). `make signoff-1.0`
+builds the 1.0 revisions and runs their sign-off; its whole sign-off was not
+run again after release 1.0. CI (`.ci/run` on a clean clone, empty HOME)
+passed on commit dd56c36 in 21 minutes, on a machine that was running a
+sign-off run beside it; the later commits change documents and
+runs/signoff.csv only. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
@@ -109,7 +121,10 @@ checks of the targets that sign-off does not measure, each shown failing on a
 bad input; the compact derivative's floorplan section and its review
 (Arcus-DET design review, rows CD-1 to CD-7), its layout trials
 ([runs/15_compact_floorplan.rst](runs/15_compact_floorplan.rst)) and its
-sign-off ([runs/20_compact_signoff.rst](runs/20_compact_signoff.rst)).
+sign-off ([runs/20_compact_signoff.rst](runs/20_compact_signoff.rst)); the
+fast grade's section, its review (rows FG-1 to FG-15), its slot check, its
+trials and closure ([runs/22_fast_grade.rst](runs/22_fast_grade.rst)) and its
+sign-off.
 
 Open and estimated: the SRAM timing views are typical only, so every figure
 that rests on them (slack through the macros, power, the drop, the timing
@@ -121,8 +136,11 @@ doc/verification.rst lists that with the surviving mutants and the bench's
 other known weaknesses. For the compact derivative, runs 15 to 17 were placed
 while its specification section was still being written and reviewed, 607
 cells stand in its channels (review row CD-1, kept after run 19), and its
-clock insertion came out 18 ps over the section's estimate for a cause not
-analysed.
+clock insertion came out 18 ps over the section's estimate; the fast grade's
+section found the cause (a deeper tree, a slower root and a smaller level-2
+buffer). For the fast grade, the first trial (run 22) was routed before its
+section's review, and the root buffer's and the trunk repeater's places are
+the tree stage's and are not compared with release 1.1's.
 
 ## Using the repository
 
@@ -134,9 +152,13 @@ sources, takes the flow through placement with its own checks, proves the
 placed netlist equal to the RTL, runs sign-off's early checks on the placed
 layout and shows each own check failing on a bad input. Beside the flow it
 places the compact derivative, runs its floorplan check with its bad inputs
-and sign-off's early checks on its placed layout. CI leaves out the
-derivative's equivalence proof, which `make compact-equivalence` runs on its
-final netlist.
+and sign-off's early checks on its placed layout. After the base's placement
+it places the fast grade, runs the floorplan check, compares its outline,
+pins, macros and grid with the base's placed layout and shows that comparison
+failing on four bad inputs, and runs sign-off's early checks on it. CI leaves
+out the derivative's and the fast grade's equivalence proofs, which `make
+compact-equivalence` and `make fast-equivalence` run on their final
+netlists, and the slot check's abstract cases, which need routed layouts.
 
 | Command | What it does |
 |---|---|
@@ -157,11 +179,16 @@ final netlist.
 | `make compact-check-floorplan`, `make compact-early` | The derivative's floorplan check with its bad inputs, and sign-off's early checks on its placed layout |
 | `make compact-equivalence`, `make compact-checks` | Equivalence of its final netlist with release 1.1's RTL, and its own checks |
 | `make compact-views` | Hand-off views of the derivative in `build/compact/views/` |
-| `make signoff` | Both 1.1 revisions and the compact derivative to GDS with their proofs and views, the three whole sign-off runs side by side, the own checks and the views' read-back (about 3 hours) |
+| `make fast-place`, `make fast-final` | The fast grade's stages on release 1.1's sources, in `build/fast/` |
+| `make fast-check-floorplan`, `make fast-early` | The fast grade's floorplan check and placed slot comparison, and sign-off's early checks on its placed layout |
+| `make fast-equivalence`, `make fast-checks`, `make fast-views` | Equivalence of its final netlist with release 1.1's RTL, its own checks, and its views in `build/fast/views/` |
+| `make fast-slot-check` | The fast grade's routed layout and LEF against release 1.1's, and the check on bad inputs |
+| `make fast-pins` | Writes `flow/fast_pins.tcl` anew from release 1.1's routed layout |
+| `make signoff` | Both 1.1 revisions, the compact derivative and the fast grade to GDS with their proofs and views, the four whole sign-off runs side by side, the own checks, the slot check and the views' read-back (about 3 hours) |
 | `make signoff-1.0` | The same for the 1.0 revisions |
 
 `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars to
-both revisions. The build writes to `build/`. Make `build` a link to a folder
+every level. The build writes to `build/`. Make `build` a link to a folder
 under `/var/cache` on a development machine, so that results survive and CI
 still starts empty. Each stage is redone when the content of its inputs
 changes.
