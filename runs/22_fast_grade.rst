@@ -252,4 +252,10 @@ release 1.1's, and the views read back within 0.1 ps of run 26::
     views_compare: func   SS     setup      23.915         23.915      +0.000 pass
     views_compare: func   FF     hold       12.583         12.488      +0.095 pass
 
+The slot check does not compare the clock entry's cells. In run 25 the root
+buffer stands at 127.60, 49.95 um and the trunk's repeater at 63.61,
+28.62 um, against 128.25, 50.22 um and 63.67, 28.89 um in release 1.1's base.
+The tree stage places and legalizes both, so they move by up to 0.65 um with
+the netlist.
+
 No violation was left, so no ECO stage was run on the routed database.
