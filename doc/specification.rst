@@ -1091,10 +1091,10 @@ hold buffers and repair they fill 53.78%.
      - 8,063.9
      - 53.78%
      - Floorplan's expectation
-   * - 20.0%
-     - 8,798.2
-     - 55.30%
-     - Top of the routed band (55%)
+   * - 18.0%
+     - 8,653.3
+     - 55.00%
+     - Top of the routed band
 
 The lower bound is the no-growth figure, rounded down to 52%, and shows that
 no logic was lost. The upper bounds are the base's: 56% expected at the
