@@ -282,7 +282,7 @@ first run routed after it.
        explanation, and the grade's Vt policy was not stated
      - Medium
      - The section gives Vt by count and by area at each stage of run 25.
-       Repair at placement sized about 1,750 SLVT cells to LVT or RVT. The
+       After placement's repair 4,192 of synthesis' 5,945 SLVT cells remain. The
        policy is every Vt up to the cap of 35%, with no lower working limit
      - The project's Vt share check on the routed layout
    * - FG-6

@@ -974,7 +974,8 @@ repair. This section derives them.
 What stays fixed
 ~~~~~~~~~~~~~~~~
 
-Everything that the chip sees of the block is release 1.1's.
+Everything that the chip's floorplan, routing and grid see of the block is
+release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -1233,8 +1234,8 @@ the tree at the real clock arrivals, and repair again on the global route's
 wires. The tree stage's hold repair puts buffers in front of the SRAM inputs,
 which need 50 ps of hold at every corner, and the SRAM writes fell to +9.2 ps
 there. Repair on the global route's wires sized their drivers back to
-+66.6 ps routed. Hold repair does not insert a buffer where it would break
-setup. The crossings between the clocks are timed at 800 ps, the interval
++66.6 ps routed. The flow's hold repair runs without the option that would
+let it break setup. The crossings between the clocks are timed at 800 ps, the interval
 between aligned edges, and ``lite_clk``'s own paths at 1,600 ps.
 
 The routed column is the layout tool's extraction. The first trial (run 22,
@@ -1263,8 +1264,9 @@ Vt share, power and drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells are capped at 35% of the cells, and the grade has no lower
-working limit of its own. Repair at placement sized about 1,750 of
-synthesis' SLVT cells to LVT or RVT, where they met timing at less leakage.
+working limit of its own. After placement's repair, which removes, adds and
+resizes cells with all three Vts, 4,192 SLVT cells remain of synthesis'
+5,945.
 
 .. list-table::
    :header-rows: 1
