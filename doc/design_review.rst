@@ -255,7 +255,8 @@ first run routed after it.
        could take more of their setup
      - High
      - Repair on the global route's wires sized their drivers back to
-       +66.6 ps routed. Hold repair inserts no buffer that breaks setup. The
+       +66.6 ps routed. The flow's hold repair runs without the option that
+       would let it break setup. The
        group is reported apart from the reads
      - Run 25's routed group report, sign-off's setup at SS and hold at FF on
        the SRAM pins (run 26)
