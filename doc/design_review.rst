@@ -256,8 +256,7 @@ first run routed after it.
      - High
      - Repair on the global route's wires sized their drivers back to
        +66.6 ps routed. The flow's hold repair runs without the option that
-       would let it break setup. The
-       group is reported apart from the reads
+       would let it break setup. The group is reported apart from the reads
      - Run 25's routed group report, sign-off's setup at SS and hold at FF on
        the SRAM pins (run 26)
    * - FG-3
