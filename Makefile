@@ -214,22 +214,30 @@ signoff-1.0: final picture-final eco views views-insertion eco-views
 	exit $$status
 
 # Release 1.3: the 1.1 revisions (the functional ECO on the 1.0 base and the timing ECO on its result), the
-# compact derivative and the fast grade, with their proofs, checks and views, the four whole sign-off runs side by
-# side, then the own checks, the fast grade's slot check and the views' read-back. R11_, R11_ECO_, COMPACT_ and
+# compact derivative and the fast grade, with their proofs, checks and views, the four whole sign-off runs, then
+# the own checks, the fast grade's slot check and the views' read-back. R11_, R11_ECO_, COMPACT_ and
 # FAST_SIGNOFF_FLAGS pass flags to one level alone.
 R11_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 R11_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# Four sign-off runs side by side ran out of the machine's 47 GB, so at most this many run at once.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LEVELS = "arcus_det_r11 $(R11_SIGNOFF_FLAGS)" "arcus_det_eco_r11 $(R11_ECO_SIGNOFF_FLAGS)" \
+  "arcus_det_fast $(FAST_SIGNOFF_FLAGS)" "arcus_det_compact $(COMPACT_SIGNOFF_FLAGS)"
+signoff: SHELL := /bin/bash
 signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views compact-flow compact-views fast-flow fast-views
 	@mkdir -p $(SIGNOFF_DIR)
-	status=0; \
-	signoff run signoff/arcus_det_r11.toml -j 4 $(R11_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_r11 > $(SIGNOFF_DIR)/arcus_det_r11.log 2>&1 & base=$$!; \
-	signoff run signoff/arcus_det_eco_r11.toml -j 4 $(R11_ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_eco_r11 > $(SIGNOFF_DIR)/arcus_det_eco_r11.log 2>&1 & eco=$$!; \
-	signoff run signoff/arcus_det_compact.toml -j 4 $(COMPACT_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_compact > $(SIGNOFF_DIR)/arcus_det_compact.log 2>&1 & compact=$$!; \
-	signoff run signoff/arcus_det_fast.toml -j 4 $(FAST_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_fast > $(SIGNOFF_DIR)/arcus_det_fast.log 2>&1 & fast=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$compact || status=1; wait $$fast || status=1; \
-	cat $(SIGNOFF_DIR)/arcus_det_r11.log $(SIGNOFF_DIR)/arcus_det_eco_r11.log $(SIGNOFF_DIR)/arcus_det_compact.log $(SIGNOFF_DIR)/arcus_det_fast.log; \
+	status=0; running=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  set -- $$level; name=$$1; shift; \
+	  if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  echo "signoff: starting $$name"; \
+	  signoff run signoff/$$name.toml -j 4 "$$@" --out $(SIGNOFF_DIR)/$$name > $(SIGNOFF_DIR)/$$name.log 2>&1 & \
+	  running=$$((running + 1)); \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	cat $(SIGNOFF_DIR)/arcus_det_r11.log $(SIGNOFF_DIR)/arcus_det_eco_r11.log $(SIGNOFF_DIR)/arcus_det_fast.log $(SIGNOFF_DIR)/arcus_det_compact.log; \
 	$(MAKE) -k r11-checks r11-views-check r11-eco-views-check compact-checks compact-views-check fast-checks fast-views-check \
 	  fast-slot-check || status=1; \
 	exit $$status
