@@ -259,3 +259,43 @@ The tree stage places and legalizes both, so they move by up to 0.65 um with
 the netlist.
 
 No violation was left, so no ECO stage was run on the routed database.
+
+Release 1.3 (run 27)
+--------------------
+
+Run 27 is release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit b51bf97 with ``build/`` empty. In 51 minutes it built the
+1.0 base, the functional ECO, the 1.1 timing ECO, the compact derivative and
+the fast grade, with their proofs, pictures and views, and at 04:43 it
+started the four whole sign-off runs side by side. About eight minutes later
+the machine's 47 GB ran out, and the kernel ended the sign-off runs of the
+1.1 base and of the fast grade::
+
+    Out of memory: Killed process 30015 (python3) total-vm:12228140kB, anon-rss:8014308kB, ...
+    Out of memory: Killed process 30012 (python3) total-vm:11185564kB, anon-rss:6855768kB, ...
+
+The recipe's shell was stopped, so that its own checks would not start a
+slack run in the folders of the ended runs, and the runs of the 1.1 ECO
+revision and the compact derivative went on. On the same build the two ended
+levels were run again with the recipe's command line, ``signoff run
+signoff/LEVEL.toml -j 4 --release --out build/signoff/LEVEL``, the fast
+grade's at once and the 1.1 base's when the other runs had reached their last
+checks and left memory for it. The
+recipe's own checks ran with its make command on the same build, ``make -k
+r11-checks compact-checks fast-checks fast-slot-check``, and each level's
+views check after its sign-off run. Commit 7c6eb20 then changed ``make
+signoff`` to keep at most three sign-off runs going.
+
+@R11RESULT@
+
+Every own check passed: the layout checks of the 1.1 base, the 1.1 ECO
+revision, the compact derivative and the fast grade, 17 chains shifting in
+each netlist, the four-state reset of the RTL and each netlist, the floorplan
+checks, and the slot check with its nine cases. The views of every level read
+back within 0.3 ps of its sign-off run. The figures of the three released
+levels equal runs 14 and 21 and the fast grade's equal run 26, as the
+``record`` check found. The 1.0 base's placed and final DEF, the 1.1 base's
+and the 1.1 ECO revision's final DEF and the compact derivative's final DEF
+are byte-identical to the development build's copies of releases 1.1 and 1.2,
+so the flow changes of release 1.3 moved no released layout, and the fast
+grade's final DEF and LEF are byte-identical to run 25's.
