@@ -286,14 +286,12 @@ r11-checks compact-checks fast-checks fast-slot-check``, and each level's
 views check after its sign-off run. Commit 7c6eb20 then changed ``make
 signoff`` to keep at most three sign-off runs going.
 
-The compact derivative, the 1.1 ECO revision and the fast grade gave SIGNOFF
-PASS with the release bars::
+All four levels gave SIGNOFF PASS with the release bars::
 
-    SIGNOFF PASS arcus_det_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS arcus_det_eco_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS arcus_det_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The 1.1 base's run was still going when this record was written.
 
 Every own check passed: the layout checks of the 1.1 base, the 1.1 ECO
 revision, the compact derivative and the fast grade, 17 chains shifting in

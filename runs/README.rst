@@ -235,6 +235,14 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.6%
+   * - `27 <22_fast_grade.rst>`_, release 1.3, four levels, sign-off
+     - final, GDS
+     - 23.9 (fast)
+     - 0
+     - 12.5 (fast)
+     - 0
+     - 0
+     - 53.6% (fast)
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
@@ -298,3 +306,11 @@ The compact final DEF is byte-identical to run 18's, and the 1.0 base's
 placed and final DEF and the 1.1 base's final DEF are byte-identical to
 release 1.1's build (run 14), so the flow changes of release 1.2 moved no
 1.x layout.
+
+Run 27 is release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit b51bf97 with ``build/`` empty, which rebuilt the four levels
+and ran their sign-off. The machine ran out of memory with four sign-off runs
+side by side, and the two that the kernel ended were run again on the same
+build with the recipe's command line (`22 <22_fast_grade.rst>`_, section
+Release 1.3). All four gave SIGNOFF PASS, the own checks and the views'
+read-back passed, and every released layout was rebuilt byte for byte.

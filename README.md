@@ -91,20 +91,28 @@ are in [runs/](runs/README.rst).
 
 ## Status
 
-All six levels are signed off. The fast grade, `arcus_det_fast`, gave
-SIGNOFF PASS with 28 checks (run 26, the whole sign-off run of run 25's
-layout on commit 5e2d115, with `--record`, whose rows commit b51bf97 holds),
-and every own check, the equivalence proof, the slot check against release
-1.1 and the views' read-back passed on the same layout. Release 1.3, one
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit b51bf97
-with `build/` empty (run 27), is running, so release 1.2 (commit 61fc2f9)
-is the latest release until it ends. Release 1.1 is commit 1f40445 (run
-14) and release 1.0 is commit 4a652bf (runs 10 and 12). `make signoff-1.0`
-builds the 1.0 revisions and runs their sign-off; its whole sign-off was not
-run again after release 1.0. CI (`.ci/run` on a clean clone, empty HOME)
-passed on commit dd56c36 in 21 minutes, on a machine that was running a
-sign-off run beside it; the later commits change documents and
-runs/signoff.csv only. signoff/pending is empty.
+All six levels are signed off. **Release 1.3 is commit b51bf97.** On a
+clean clone of it with `build/` empty, `make signoff SIGNOFF_FLAGS=--release`
+(run 27) built the 1.1 base, the 1.1 ECO revision, the compact derivative and
+the fast grade with their proofs and views, and started their four sign-off
+runs side by side. The machine's memory ran out and the kernel ended two of
+them, the 1.1 base's and the fast grade's, which were run again on the same
+build with the recipe's own command line, as were its own checks and views'
+read-back (runs/22_fast_grade.rst, section Release 1.3). All four gave SIGNOFF
+PASS with the release bars and the record: `arcus_det_r11` and
+`arcus_det_eco_r11` with 30 checks each, `arcus_det_compact` and
+`arcus_det_fast` with 29. Every own check, the slot check and every views'
+read-back passed. The released levels' figures equal runs 14, 21 and 26, and
+their layouts are byte-identical to releases 1.1 and 1.2. Since then, commit
+7c6eb20 made `make signoff` keep at most three sign-off runs going; no whole
+release run was repeated with it, and it was tried with a stand-in for the
+sign-off command. The other commits after b51bf97 change only documents.
+Release 1.2 is commit 61fc2f9 (run 21), release 1.1 commit 1f40445 (run 14)
+and release 1.0 commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds the
+1.0 revisions and runs their sign-off; its whole sign-off was not run again
+after release 1.0. CI (`.ci/run` on a clean clone, empty HOME) passed on
+commit 86ac732 in 21.6 minutes, beside the release run's last sign-off run;
+the later commits change only documents. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
