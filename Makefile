@@ -70,7 +70,8 @@ $(1)/$(2).sha256: $(3) FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl $(FLOW_SETTINGS)))
-PIN_FILES := $(sort $(wildcard flow/*_pins.tcl))
+# A level's pin file, which its settings name, is an input of its floorplan alone
+PIN_FILES := $(if $(FLOW_SETTINGS),$(shell sed -n 's/^set pin_placement_file //p' $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(SETTINGS) $(PIN_FILES) flow/floorplan.tcl))
 $(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl flow/grid.tcl))
 $(eval $(call content_stamp,scan,$(PDN_DB) $(SETTINGS) flow/scan_swap.tcl))
