@@ -238,7 +238,7 @@ signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views compac
 	  running=$$((running + 1)); \
 	done; \
 	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
-	cat $(SIGNOFF_DIR)/arcus_det_r11.log $(SIGNOFF_DIR)/arcus_det_eco_r11.log $(SIGNOFF_DIR)/arcus_det_fast.log $(SIGNOFF_DIR)/arcus_det_compact.log; \
+	for level in $(SIGNOFF_LEVELS); do set -- $$level; cat $(SIGNOFF_DIR)/$$1.log; done; \
 	$(MAKE) -k r11-checks r11-views-check r11-eco-views-check compact-checks compact-views-check fast-checks fast-views-check \
 	  fast-slot-check || status=1; \
 	exit $$status
