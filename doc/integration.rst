@@ -778,6 +778,17 @@ clocks run at 10 ns, and the scan ports keep 40% of that period.
      - ``clk``, as a maximum delay from the pin
      - 400.0
 
+Power
+~~~~~
+
+The fast grade has release 1.x's supply and M9 straps. Its sign-off run (run
+26) read 82.4 mW on the bench's workload at TT and 1.25 GHz, and a static drop
+of 0.93% on ``VDD`` and 0.86% on ``VSS``, against 77.3 mW, 0.86% and 0.80% for
+the 1.1 ECO revision at 1.125 GHz on the same die. These figures rest on the
+SRAMs' typical views and are estimates. The chip's grid and bumps must hold
+their share to 3% less the block's drop on each rail, so a chip that moves
+from a 1.x revision to the fast grade has 0.07 points less on ``VDD``.
+
 Views
 ~~~~~
 

@@ -1235,8 +1235,9 @@ wires. The tree stage's hold repair puts buffers in front of the SRAM inputs,
 which need 50 ps of hold at every corner, and the SRAM writes fell to +9.2 ps
 there. Repair on the global route's wires sized their drivers back to
 +66.6 ps routed. The flow's hold repair runs without the option that would
-let it break setup. The crossings between the clocks are timed at 800 ps, the interval
-between aligned edges, and ``lite_clk``'s own paths at 1,600 ps.
+let it break setup. The crossings between the clocks are timed at 800 ps,
+the interval between aligned edges, and ``lite_clk``'s own paths at
+1,600 ps.
 
 The routed column is the layout tool's extraction. The first trial (run 22,
 routed with the pin placer's pins) read +28.7 ps of setup by the layout tool

@@ -53,6 +53,12 @@ y = 83.2 to 90.6 um::
     M4              845479        186710           22.08%             1 /  0 /  3
     route: global route overflow 7 after repair
 
+.. figure:: images/24_fast_placed.png
+
+   Run 24's placed layout, written by ``make picture``. The logic packs to the
+   target density in the middle of the band under the north row and leaves the
+   west nearly empty.
+
 The cells around that column are channel 3 of the requantizer (28 of its
 registers and the XOR and XNOR cells of its products) under weight bank 2,
 beside a tap column at x = 201.8 um. A 10% smaller M2 reserve (0.45) on the same
@@ -299,8 +305,16 @@ each netlist, the four-state reset of the RTL and each netlist, the floorplan
 checks, and the slot check with its nine cases. The views of every level read
 back within 0.3 ps of its sign-off run. The figures of the three released
 levels equal runs 14 and 21 and the fast grade's equal run 26, as the
-``record`` check found. The 1.0 base's placed and final DEF, the 1.1 base's
-and the 1.1 ECO revision's final DEF and the compact derivative's final DEF
-are byte-identical to the development build's copies of releases 1.1 and 1.2,
-so the flow changes of release 1.3 moved no released layout, and the fast
-grade's final DEF and LEF are byte-identical to run 25's.
+``record`` check found::
+
+    figures: ... power_mw=75.344 period_ns=0.92593 setup_slack_ns=0.029291 hold_slack_ns=0.010635 ...   (arcus_det_r11)
+    figures: ... power_mw=77.293 period_ns=0.88889 setup_slack_ns=0.017294 hold_slack_ns=0.009125 ...   (arcus_det_eco_r11)
+    figures: ... power_mw=77.063 period_ns=0.88889 setup_slack_ns=0.024053 hold_slack_ns=0.013971 ...   (arcus_det_compact)
+    figures: ... power_mw=82.357 period_ns=0.8 setup_slack_ns=0.023915 hold_slack_ns=0.012488 ...       (arcus_det_fast)
+
+The 1.0 base's placed and final DEF, the 1.1 base's and the 1.1 ECO
+revision's final DEF, the compact derivative's final DEF and the 1.1 base's
+and the compact's LEF are byte-identical to those of release 1.2's run (run
+21, kept on this machine), so the flow changes of release 1.3 moved no
+released layout, and the fast grade's final DEF and LEF are byte-identical to
+run 25's.

@@ -313,4 +313,7 @@ and ran their sign-off. The machine ran out of memory with four sign-off runs
 side by side, and the two that the kernel ended were run again on the same
 build with the recipe's command line (`22 <22_fast_grade.rst>`_, section
 Release 1.3). All four gave SIGNOFF PASS, the own checks and the views'
-read-back passed, and every released layout was rebuilt byte for byte.
+read-back passed, and every released layout was rebuilt byte for byte against
+run 21's build. The one ``make signoff`` therefore did not run to its end, and
+no whole release run was made with the recipe that commit 7c6eb20 and the
+make file commits after it left.

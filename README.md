@@ -103,16 +103,19 @@ PASS with the release bars and the record: `arcus_det_r11` and
 `arcus_det_eco_r11` with 30 checks each, `arcus_det_compact` and
 `arcus_det_fast` with 29. Every own check, the slot check and every views'
 read-back passed. The released levels' figures equal runs 14, 21 and 26, and
-their layouts are byte-identical to releases 1.1 and 1.2. Since then, commit
-7c6eb20 made `make signoff` keep at most three sign-off runs going; no whole
-release run was repeated with it, and it was tried with a stand-in for the
-sign-off command. The other commits after b51bf97 change only documents.
+their layouts are byte-identical to release 1.2's run 21 build. Since then,
+commit 7c6eb20 made `make signoff` keep at most three sign-off runs going,
+commit 800b3ae made a level's pin file an input of its own floorplan only,
+and commit 0fa451a prints the sign-off logs from the level list. No whole
+release run was repeated with them; the recipe was tried with a stand-in for
+the sign-off command. The other commits after b51bf97 change only
+documents.
 Release 1.2 is commit 61fc2f9 (run 21), release 1.1 commit 1f40445 (run 14)
 and release 1.0 commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds the
 1.0 revisions and runs their sign-off; its whole sign-off was not run again
 after release 1.0. CI (`.ci/run` on a clean clone, empty HOME) passed on
-commit 86ac732 in 21.6 minutes, beside the release run's last sign-off run;
-the later commits change only documents. signoff/pending is empty.
+commit 86ac732 in 21.6 minutes, beside the release run's last sign-off run.
+signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
@@ -148,7 +151,12 @@ clock insertion came out 18 ps over the section's estimate; the fast grade's
 section found the cause (a deeper tree, a slower root and a smaller level-2
 buffer). For the fast grade, the first trial (run 22) was routed before its
 section's review, and the root buffer's and the trunk repeater's places are
-the tree stage's and are not compared with release 1.1's.
+the tree stage's and are not compared with release 1.1's. Release 1.3's
+`make signoff` did not run to its end as one command: two of its sign-off
+runs were ended by the kernel for want of memory and were finished on the
+same build by hand, so an uninterrupted release run with the current recipe
+is still to be made. The README's frame rate scales the bench's 32-row band
+by six; no full frame was simulated.
 
 ## Using the repository
 
