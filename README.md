@@ -114,8 +114,8 @@ Release 1.2 is commit 61fc2f9 (run 21), release 1.1 commit 1f40445 (run 14)
 and release 1.0 commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds the
 1.0 revisions and runs their sign-off; its whole sign-off was not run again
 after release 1.0. CI (`.ci/run` on a clean clone, empty HOME) passed on
-commit 86ac732 in 21.6 minutes, beside the release run's last sign-off run.
-signoff/pending is empty.
+commit 0fa451a, the last make file change, in 20.6 minutes; the later commits
+change only documents. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
