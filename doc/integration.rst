@@ -307,7 +307,11 @@ so that a driving cell is not counted into its arcs.
 
 ``make views-check`` reads the LEF and the models back into the layout tool
 and times the written netlist, parasitics and constraints in a fresh timer
-session. On the base layout this reproduced sign-off's worst setup and hold
+session. It also holds each corner's model to flat timing at that corner:
+every output's clock-to-output times within 1 ps and each clock's shortest
+period within 1%, so that the FF model carries no slow delays that would hide
+hold misses at the top (the flow's README, section Hand-off views). On the
+base layout the slack read-back reproduced sign-off's worst setup and hold
 slack within 1 ps (run 11). ``make r11-views-check`` and
 ``make r11-eco-views-check`` do the same for the 1.1 revisions against their
 sign-off runs. In run 14 both read back sign-off's worst setup and hold

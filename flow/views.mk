@@ -22,7 +22,7 @@ VIEWS_LIBS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/arcus_det_%.lib)
 VIEWS_FILES := $(VIEWS_DIR)/arcus_det.gds $(VIEWS_DIR)/arcus_det.lef $(VIEWS_DIR)/arcus_det.v $(VIEWS_DIR)/arcus_det_physical.v \
   $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS)
 
-.PHONY: views views-check views-check-layout views-compare views-test views-insertion
+.PHONY: views views-check views-check-layout views-compare views-compare-models views-mixed-model views-test views-insertion
 
 views: $(VIEWS_FILES)
 	@echo "views: $(words $(VIEWS_FILES)) files in $(VIEWS_DIR) from $(VIEWS_DB) at $(VIEWS_PERIOD) ps"
@@ -81,6 +81,8 @@ VIEWS_CHECK_NETLIST ?= $(VIEWS_DIR)/arcus_det.v
 VIEWS_CHECK_SDC ?=
 VIEWS_CHECK_SPEF ?=
 VIEWS_TIMING_LOGS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,SS FF,$(VIEWS_CHECK_DIR)/timing_$(mode)_$(corner).log))
+VIEWS_MODEL_LOGS := $(VIEWS_CORNERS:%=$(VIEWS_CHECK_DIR)/models_%.log)
+VIEWS_MODEL_DIR ?= $(VIEWS_DIR)
 
 # Read the abstract and the models into the layout tool
 $(VIEWS_CHECK_DIR)/layout.log: $(VIEWS_DIR)/arcus_det.lef $(VIEWS_LIBS) FORCE
@@ -99,6 +101,13 @@ $(VIEWS_CHECK_DIR)/timing_%.log: $(VIEWS_CHECK_NETLIST) $(VIEWS_SPEFS) $(VIEWS_S
 	  VIEWS_CHECK_SDC=$(or $(VIEWS_CHECK_SDC),$(VIEWS_DIR)/arcus_det_$$mode.sdc) \
 	  sta -no_splash -exit scripts/views_check_timing.tcl > $@ 2>&1 || echo "views_check_timing: FAIL exit status $$?" >> $@
 
+# Flat clock-to-output times of the written netlist at each corner, which that corner's model must give
+$(VIEWS_CHECK_DIR)/models_%.log: $(VIEWS_CHECK_NETLIST) $(VIEWS_SPEFS) $(VIEWS_DIR)/arcus_det_models.sdc FORCE
+	@mkdir -p $(@D)
+	@echo "views-check: clock-to-output at $*"
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_CHECK_NETLIST=$(VIEWS_CHECK_NETLIST) \
+	  sta -no_splash -exit scripts/views_check_models.tcl > $@ 2>&1 || echo "views_check_models: FAIL exit status $$?" >> $@
+
 # Sign-off's slack run, in a folder of its own
 # Its verdict is not this check's: the figures are taken even when a slack item fails.
 $(VIEWS_SIGNOFF_DIR)/report.json: $(VIEWS_DEF)
@@ -113,13 +122,31 @@ views-check-layout: $(VIEWS_CHECK_DIR)/layout.log
 views-compare:
 	python3 scripts/views_compare.py $(VIEWS_SIGNOFF_REPORT) $(VIEWS_CHECK_DIR)
 
-views-check: $(VIEWS_CHECK_DIR)/layout.log $(VIEWS_TIMING_LOGS) $(VIEWS_SIGNOFF_REPORT)
+# Each corner's model against the flat times of the same corner, setting status=1 on a miss
+VIEWS_COMPARE_MODELS = for corner in $(VIEWS_CORNERS); do \
+	    python3 scripts/views_check_models.py $(VIEWS_MODEL_DIR)/arcus_det_$$corner.lib $(VIEWS_CHECK_DIR)/models_$$corner.log \
+	      --corner $$corner || status=1; \
+	  done
+
+views-compare-models:
+	@status=0; $(VIEWS_COMPARE_MODELS); exit $$status
+
+views-check: $(VIEWS_CHECK_DIR)/layout.log $(VIEWS_TIMING_LOGS) $(VIEWS_MODEL_LOGS) $(VIEWS_SIGNOFF_REPORT)
 	@grep "^views_check_layout:" $(VIEWS_CHECK_DIR)/layout.log
 	@grep -h "^views_check_timing: .* at " $(VIEWS_TIMING_LOGS)
 	@status=0; \
 	  grep -q "^views_check_layout: RESULT PASS" $(VIEWS_CHECK_DIR)/layout.log || status=1; \
 	  python3 scripts/views_compare.py $(VIEWS_SIGNOFF_REPORT) $(VIEWS_CHECK_DIR) || status=1; \
+	  $(VIEWS_COMPARE_MODELS); \
 	  exit $$status
+
+# Bad input for the models' read-back: the FF model written from a session that holds SS as well
+MIXED_MODEL ?= $(VIEWS_DIR)/bad/mixed/arcus_det_FF.lib
+views-mixed-model:
+	@mkdir -p $(dir $(MIXED_MODEL))
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) MIXED_MODEL=$(MIXED_MODEL) $(LAYOUT_RUN) tests/views/mixed_model.tcl \
+	  > $(MIXED_MODEL:.lib=.log) 2>&1 || (tail -5 $(MIXED_MODEL:.lib=.log); exit 1)
+	@grep "^mixed_model:" $(MIXED_MODEL:.lib=.log)
 
 # Show the read-back failing on bad inputs
 views-test:

@@ -3,12 +3,14 @@
 
 cd "$(dirname "$0")/../.."
 views=${VIEWS_DIR:-build/views}
+database=${VIEWS_DB:-build/flow/final/arcus_det.odb}
 report=${VIEWS_SIGNOFF_REPORT:-build/signoff/views_slack/report.json}
 work=$views/bad
 passed=0
 failed=0
 
-for file in "$views/arcus_det.lef" "$views/arcus_det_func.sdc" "$views/check/timing_func_FF.log" "$report"; do
+for file in "$views/arcus_det.lef" "$views/arcus_det_func.sdc" "$views/check/timing_func_FF.log" \
+  "$views/check/models_FF.log" "$database" "$report"; do
   if [ ! -f "$file" ]; then
     echo "run: FAIL no $file, run make views-check first"
     exit 1
@@ -78,6 +80,29 @@ rm "$work/no_log/timing_func_SS.log"
 expect_failure slack_no_log "views_compare: FAIL $work/no_log/timing_func_SS.log does not exist" \
   views-compare VIEWS_CHECK_DIR="$work/no_log" VIEWS_SIGNOFF_REPORT="$report"
 
-rm -f "$work"/*.lef "$work"/*.spef
+# Models: the FF model written with the SS corner loaded as well, the SS model given as the FF one, and a
+# flat session's log missing
+mkdir -p "$work/mixed" "$work/slow_as_fast" "$work/models_check"
+cp "$views"/check/models_*.log "$work/models_check/"
+cp "$views/arcus_det_SS.lib" "$views/arcus_det_TT.lib" "$work/mixed/"
+cp "$views/arcus_det_SS.lib" "$views/arcus_det_TT.lib" "$work/slow_as_fast/"
+cp "$views/arcus_det_SS.lib" "$work/slow_as_fast/arcus_det_FF.lib"
+if make -s --no-print-directory views-mixed-model VIEWS_DIR="$views" VIEWS_DB="$database" \
+    MIXED_MODEL="$work/mixed/arcus_det_FF.lib" > "$work/mixed_model.log" 2>&1; then
+  grep "^mixed_model:" "$work/mixed_model.log"
+else
+  echo "run: the mixed model was not written"
+  tail -5 "$work/mixed_model.log"
+fi
+expect_failure models_mixed_corners "views_check_models: FAIL FF: clk period" \
+  views-compare-models VIEWS_MODEL_DIR="$work/mixed" VIEWS_CHECK_DIR="$work/models_check"
+expect_failure models_slow_as_fast "views_check_models: FAIL FF: axil_arready rise max: model" \
+  views-compare-models VIEWS_MODEL_DIR="$work/slow_as_fast" VIEWS_CHECK_DIR="$work/models_check"
+mkdir -p "$work/models_no_log"
+cp "$views"/check/models_SS.log "$views"/check/models_FF.log "$work/models_no_log/"
+expect_failure models_no_log "views_check_models: FAIL cannot measure: $work/models_no_log/models_TT.log does not exist" \
+  views-compare-models VIEWS_CHECK_DIR="$work/models_no_log"
+
+rm -f "$work"/*.lef "$work"/*.spef "$work"/*/*.lib
 echo "run: $passed as expected, $failed not"
 [ $failed -eq 0 ]
