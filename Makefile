@@ -211,7 +211,8 @@ signoff-1.0: final picture-final eco views views-insertion eco-views
 	signoff run signoff/arcus_det_eco.toml -j 4 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/arcus_det_eco > $(SIGNOFF_DIR)/arcus_det_eco.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	cat $(SIGNOFF_DIR)/arcus_det.log $(SIGNOFF_DIR)/arcus_det_eco.log; \
-	$(MAKE) -k checks eco-checks views-check eco-views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det || status=1; \
+	$(MAKE) -k checks eco-checks views-check eco-views-check VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det \
+	  VIEWS_SIGNOFF_START=0 || status=1; \
 	exit $$status
 
 # Release 1.3: the 1.1 revisions (the functional ECO on the 1.0 base and the timing ECO on its result), the

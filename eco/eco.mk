@@ -125,4 +125,5 @@ eco-views: $(ECO_FINAL)/arcus_det.gds
 	$(MAKE) views views-insertion $(ECO_VIEWS)
 
 eco-views-check: $(ECO_FINAL)/arcus_det.gds
-	$(MAKE) views-check $(ECO_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_eco.toml VIEWS_SIGNOFF_DIR=$(BUILD)/signoff/arcus_det_eco
+	$(MAKE) views-check $(ECO_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_eco.toml VIEWS_SIGNOFF_DIR=$(BUILD)/signoff/arcus_det_eco \
+	  VIEWS_SIGNOFF_START=0

@@ -54,11 +54,12 @@ r11-eco-views: r11-eco
 	$(MAKE) views views-insertion $(R11_ECO_VIEWS)
 
 r11-views-check: r11-final
-	$(MAKE) views-check $(R11_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_r11.toml VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det_r11
+	$(MAKE) views-check $(R11_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_r11.toml VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det_r11 \
+	  VIEWS_SIGNOFF_START=0
 
 r11-eco-views-check: r11-eco
 	$(MAKE) views-check $(R11_ECO_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_eco_r11.toml \
-	  VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det_eco_r11
+	  VIEWS_SIGNOFF_DIR=$(SIGNOFF_DIR)/arcus_det_eco_r11 VIEWS_SIGNOFF_START=0
 
 # Own checks of the 1.1 base: layout, scan shift through the new flops, four-state reset of the patched RTL and netlist,
 # and the floorplan checks on both 1.1 layouts

@@ -53,7 +53,7 @@ $(1)-views: $(1)-final
 
 $(1)-views-check: $(1)-final
 	$$(MAKE) views-check $$($(1)_VIEWS) VIEWS_SIGNOFF_CONFIG=signoff/arcus_det_$(1).toml \
-	  VIEWS_SIGNOFF_DIR=$$(SIGNOFF_DIR)/arcus_det_$(1)
+	  VIEWS_SIGNOFF_DIR=$$(SIGNOFF_DIR)/arcus_det_$(1) VIEWS_SIGNOFF_START=0
 
 # Own checks of the routed level
 $(1)-checks: $(1)-final r11-src

@@ -11,6 +11,7 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SIGNOFF_CONFIG ?= signoff/arcus_det.toml
 VIEWS_SIGNOFF_DIR ?= $(BUILD)/signoff/views_slack
 VIEWS_SIGNOFF_REPORT ?= $(VIEWS_SIGNOFF_DIR)/report.json
+VIEWS_SIGNOFF_START ?= 1
 
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
@@ -109,8 +110,15 @@ $(VIEWS_CHECK_DIR)/models_%.log: $(VIEWS_CHECK_NETLIST) $(VIEWS_SPEFS) $(VIEWS_D
 	  sta -no_splash -exit scripts/views_check_models.tcl > $@ 2>&1 || echo "views_check_models: FAIL exit status $$?" >> $@
 
 # Sign-off's slack run, in a folder of its own
-# Its verdict is not this check's: the figures are taken even when a slack item fails.
+# Its verdict is not this check's: the figures are taken even when a slack item fails. A level whose read-back is
+# held to its whole sign-off run sets VIEWS_SIGNOFF_START=0, so that a missing or old report there stops the check
+# instead of a slack run emptying that folder.
 $(VIEWS_SIGNOFF_DIR)/report.json: $(VIEWS_DEF)
+	@if [ "$(VIEWS_SIGNOFF_START)" != 1 ]; then \
+	  echo "views: FAIL cannot measure: $@ is missing or older than $(VIEWS_DEF); the level's whole sign-off run writes it,"; \
+	  echo "views: or give VIEWS_SIGNOFF_DIR a folder of its own for a slack run"; \
+	  exit 1; \
+	fi
 	signoff run $(VIEWS_SIGNOFF_CONFIG) --only slack --out $(VIEWS_SIGNOFF_DIR) -j 4 > $(VIEWS_SIGNOFF_DIR).log 2>&1 || echo "views: sign-off's slack run ended with status $$?"
 	@grep -E "^(PASS|FAIL|figures|SIGNOFF)" $(VIEWS_SIGNOFF_DIR).log || true
 	@test -s $@

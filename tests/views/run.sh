@@ -103,6 +103,14 @@ cp "$views"/check/models_SS.log "$views"/check/models_FF.log "$work/models_no_lo
 expect_failure models_no_log "views_check_models: FAIL cannot measure: $work/models_no_log/models_TT.log does not exist" \
   views-compare-models VIEWS_CHECK_DIR="$work/models_no_log"
 
+# Sign-off's report: a level held to its whole run, whose folder has no report
+expect_failure signoff_no_report "views: FAIL cannot measure: $work/no_report/report.json is missing" \
+  "$work/no_report/report.json" VIEWS_DB="$database" VIEWS_SIGNOFF_DIR="$work/no_report" VIEWS_SIGNOFF_START=0
+if [ -e "$work/no_report" ]; then
+  echo "run: signoff_no_report NOT as expected: $work/no_report was made"
+  failed=$((failed + 1))
+fi
+
 rm -f "$work"/*.lef "$work"/*.spef "$work"/*/*.lib
 echo "run: $passed as expected, $failed not"
 [ $failed -eq 0 ]
