@@ -106,16 +106,19 @@ read-back passed. The released levels' figures equal runs 14, 21 and 26, and
 their layouts are byte-identical to release 1.2's run 21 build. Since then,
 commit 7c6eb20 made `make signoff` keep at most three sign-off runs going,
 commit 800b3ae made a level's pin file an input of its own floorplan only,
-and commit 0fa451a prints the sign-off logs from the level list. No whole
-release run was repeated with them; the recipe was tried with a stand-in for
-the sign-off command. The other commits after b51bf97 change only
-documents.
+and commit 0fa451a prints the sign-off logs from the level list. Commit
+27ce596 added the timing models' comparison with flat timing at each corner
+to every views read-back, and commit a26ec11 stops a level's read-back when
+its sign-off report is missing instead of starting a slack run in that
+folder. No whole release run has ended with them yet; the recipe was tried
+with a stand-in for the sign-off command. The other commits after b51bf97
+change only documents.
 Release 1.2 is commit 61fc2f9 (run 21), release 1.1 commit 1f40445 (run 14)
 and release 1.0 commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds the
 1.0 revisions and runs their sign-off; its whole sign-off was not run again
 after release 1.0. CI (`.ci/run` on a clean clone, empty HOME) passed on
-commit 0fa451a, the last make file change, in 20.6 minutes; the later commits
-change only documents. signoff/pending is empty.
+commit a26ec11, the last make file change, in 24.4 minutes beside a release
+run's layout builds. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
