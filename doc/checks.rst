@@ -44,6 +44,14 @@ Targets
      - Equal to release 1.1
      - The fast grade's outline, pins, macros and power grid against release
        1.1's routed layout, and its LEF against release 1.1's, byte for byte
+   * - ``compare-builds``
+     - Equal to another build
+     - The released levels' placed and final DEF, final GDS and hand-off views
+       against another build of them in ``COMPARE_REF``: DEF, LEF, Liberty,
+       netlists and SDC byte for byte, SPEF without its ``*DATE`` line and GDS
+       with the dates of its library and structure headers zeroed, since
+       those writers take them from the clock. A file missing from either
+       build fails
 
 The instance band is the project's own tolerance of 20% around the planned
 50,000, which is the size that chose the number of lanes. The 100,000 cell
@@ -181,7 +189,7 @@ Bad inputs
 
 ``make check-tests`` runs ``tests/checks/run.sh``, which edits the furthest
 layout and netlist in ``build/flow`` and a copy of the RTL, and expects each
-check to fail on its edit with the given line.
+check to fail on its edit with the given line, and then ``tests/compare/run.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +222,9 @@ check to fail on its edit with the given line.
        by one track, a pin on another layer, a moved macro, a missing M8
        strap, a LEF pin moved by one track, a wider LEF size, a DEF without
        its pins and a missing LEF
+   * - ``compare-builds``
+     - ``tests/compare/run.sh``, on two small builds written by
+       ``tests/compare/make_builds.py`` that differ only in their dates (which
+       must pass): one DEF coordinate changed, one GDS coordinate changed, a
+       GDS cut short, one SPEF capacitance changed, a missing SPEF, a folder
+       with logs alone and a path that neither build has

@@ -8,7 +8,7 @@ RESET_X_FILES ?= $(RTL) $(sort $(wildcard tb/models/*.sv))
 RESET_X_TB ?= tb/reset_x/reset_x_tb.sv
 LAYOUT_CHECKS := check-instances check-clock-tree check-vt-share check-utilization check-layers
 
-.PHONY: checks check-layout $(LAYOUT_CHECKS) check-scan-shift check-reset-x check-reset-x-rtl check-reset-x-netlist check-tests
+.PHONY: checks check-layout $(LAYOUT_CHECKS) check-scan-shift check-reset-x check-reset-x-rtl check-reset-x-netlist check-tests compare-builds
 
 checks: check-layout check-scan-shift check-reset-x
 check-layout: $(LAYOUT_CHECKS)
@@ -50,6 +50,15 @@ check-reset-x-netlist:
 	status=$$?; grep "^reset_x:" $(CHECKS_DIR)/reset_x/netlist.log; \
 	[ $$status -eq 0 ] && grep -q "RESULT PASS" $(CHECKS_DIR)/reset_x/netlist.log
 
-# Show every check failing on a bad input
+# Show every check failing on a bad input, and the build comparison on small builds
 check-tests:
-	bash tests/checks/run.sh
+	status=0; bash tests/checks/run.sh || status=1; bash tests/compare/run.sh || status=1; exit $$status
+
+# The released levels' layouts and views against another build of them in COMPARE_REF: DEF, LEF, Liberty,
+# netlists and SDC byte for byte, SPEF and GDS but for the dates that their writers take from the clock
+COMPARE_REF ?=
+COMPARE_PATHS ?= flow/place/arcus_det.def flow/final/arcus_det.def flow/final/arcus_det.gds \
+  r11/final/arcus_det.def r11/final/arcus_det.gds r11/eco/final/arcus_det.def r11/eco/final/arcus_det.gds \
+  compact/final/arcus_det.def compact/final/arcus_det.gds r11/views r11/eco/views compact/views
+compare-builds:
+	@python3 scripts/compare_builds.py "$(COMPARE_REF)" $(BUILD) $(COMPARE_PATHS)

@@ -202,6 +202,7 @@ netlists, and the slot check's abstract cases, which need routed layouts.
 | `make fast-check-floorplan`, `make fast-early` | The fast grade's floorplan check and placed slot comparison, and sign-off's early checks on its placed layout |
 | `make fast-equivalence`, `make fast-checks`, `make fast-views` | Equivalence of its final netlist with release 1.1's RTL, its own checks, and its views in `build/fast/views/` |
 | `make fast-slot-check` | The fast grade's routed layout and LEF against release 1.1's, and the check on bad inputs |
+| `make compare-builds COMPARE_REF=DIR` | The released levels' layouts and views against another build of them in `DIR` |
 | `make fast-pins` | Writes `flow/fast_pins.tcl` anew from release 1.1's routed layout |
 | `make signoff` | Both 1.1 revisions, the compact derivative and the fast grade to GDS with their proofs and views, the four whole sign-off runs, at most three at a time (`SIGNOFF_PARALLEL`), the own checks, the slot check and the views' read-back (about 4 hours) |
 | `make signoff-1.0` | The same for the 1.0 revisions |
