@@ -312,9 +312,10 @@ every output's clock-to-output times within 1 ps and each clock's shortest
 period within 1%, so that the FF model carries no slow delays that would hide
 hold misses at the top (the flow's README, section Hand-off views). The
 models come from the layout tool's timer, which times some conditional cell
-arcs otherwise than OpenSTA: the compact derivative's SS model gives
-``core_clk`` a shortest period 6.41 ps longer than OpenSTA's flat timing of
-the same files, and clock-to-output times came within 0.92 ps. The inputs'
+arcs otherwise than OpenSTA: in release 1.3's run (run 31) the compact
+derivative's SS model gave ``core_clk`` a shortest period 6.41 ps longer than
+OpenSTA's flat timing of the same files, and the clock-to-output times of the
+four levels came within 0.92 ps. The inputs'
 setup and hold arcs are not compared. On the
 base layout the slack read-back reproduced sign-off's worst setup and hold
 slack within 1 ps (run 11). ``make r11-views-check`` and

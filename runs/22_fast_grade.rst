@@ -318,3 +318,117 @@ and the compact's LEF are byte-identical to those of release 1.2's run (run
 21, kept on this machine), so the flow changes of release 1.3 moved no
 released layout, and the fast grade's final DEF and LEF are byte-identical to
 run 25's.
+
+Release 1.3 again (runs 28 to 31)
+---------------------------------
+
+Run 27 did not run to its end as one command, so the release run was made
+again with the recipe of commit 7c6eb20 and after, which keeps at most three
+sign-off runs going.
+
+Run 28, a clean clone of commit 457557d, built the four levels and started
+three sign-off runs. A test of the views' read-back was then started on the
+same machine beside them, and the kernel ended the fast grade's sign-off run
+for want of memory::
+
+    Killed process 12954 (python3) total-vm:11793048kB, anon-rss:7706552kB, ...
+
+The run was stopped. Since then nothing but light work runs beside three
+sign-off runs, which take 24 to 35 GB of the machine's 47.
+
+Run 29, a clean clone of commit a26ec11, built the four levels in 57 minutes
+and started the first three sign-off runs. About half an hour later, with 14
+to 17 checks passed in each and none failed, the machine was shut down, which
+ended the run and lost its build. It gave no result.
+
+Run 30, on a new machine, was ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of commit 8168369 with ``build/`` empty. It ran uninterrupted
+in 149 minutes (the builds 28 minutes, the three first sign-off runs side by
+side 54, the compact derivative's run 37 more and the checks 29) and ended
+with exit code 0. All four levels gave SIGNOFF PASS, every own check, the slot check
+with its nine cases and every views' read-back passed, and the figures
+equalled runs 14, 21 and 26. But the reference copy of the locked files was
+not in place beside the clone on the new machine, so sign-off's lock check
+compared nothing and stood as not applicable in all four levels::
+
+    SIGNOFF PASS arcus_det_r11: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Run 30 is therefore not the release run. It served as a rehearsal, and its
+build as the fast grade's reference below.
+
+Run 31 is release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 93bfd62 with ``build/`` empty and the reference copy of the
+locked files in place, uninterrupted. It started while run 30's compact
+sign-off run and checks were ending, and the three first sign-off runs
+started once run 30 had ended. It ran uninterrupted
+in 119 minutes (the builds 26 minutes, the three first sign-off runs side by
+side 39, the compact derivative's run 30 more and the checks 24) and ended
+with exit code 0. All four levels gave SIGNOFF PASS with the release bars,
+the lock check (the locked limits equal to their reference copy) and the
+record check, which held each level's figures to its rows in
+``signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s                                    (arcus_det_r11)
+    SIGNOFF PASS arcus_det_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_eco_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are those of run 27 above, equal to runs 14, 20 and 26. The five
+equivalence proofs (the functional ECO, both timing ECO rounds, the compact
+derivative and the fast grade) ended in exit 0, and every own check passed:
+the disturbance and frozen checks, the layout checks of the four levels, 17
+chains shifting in the netlists of the 1.1 base, the compact derivative and
+the fast grade, the four-state reset of the RTL and each of those netlists,
+the floorplan checks, and the slot check with its nine cases. Every views'
+read-back passed, slack within 0.29 ps of sign-off and each corner's timing
+model within the bounds of flat timing at that corner (the flow's README,
+section Hand-off views):
+
+.. list-table:: Timing models against flat timing in run 31, largest difference, ps
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - SS: clock-to-output, period
+     - TT: clock-to-output, period
+     - FF: clock-to-output, period
+   * - 1.1 base and 1.1 ECO revision
+     - +0.887, +0.740
+     - +0.740, +0.451
+     - +0.537, +0.411
+   * - Compact derivative
+     - +0.920, +6.406 (0.75%)
+     - +0.786, +0.367
+     - +0.749, +0.384
+   * - Fast grade
+     - +0.919, +0.045
+     - +0.686, +0.482
+     - +0.480, +0.352
+
+Commit 93bfd62 is release 1.3.
+
+The released levels' layouts against release 1.2's
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No build of an earlier release was left on the new machine, so release 1.2's
+commit 61fc2f9 was built again there from a clean clone beside run 30, with
+``make r11-eco r11-views r11-eco-views compact-final compact-views``.
+``make compare-builds`` (commit 93bfd62) then held runs 30 and 31 to it::
+
+    make compare-builds BUILD=<run 31 build> COMPARE_REF=<release 1.2 build>
+    compare_builds: 48 files compared, 0 failures
+    compare_builds: RESULT PASS
+
+The 48 files are the 1.0 base's placed and final DEF and final GDS, the 1.1
+base's, the 1.1 ECO revision's and the compact derivative's final DEF and
+GDS, and the hand-off views of the 1.1 revisions and the derivative (LEF,
+Liberty at three corners, both netlists, the three constraint files and the
+SPEF at three corners). Every DEF, LEF, Liberty, netlist and constraint file
+is byte-identical; the GDS files differ only in the dates of their headers
+and the SPEF files only in their ``*DATE`` line. The flow changes of release
+1.3 therefore moved no released layout. The fast grade's placed and final
+DEF, final GDS and views (16 files) of run 31 are identical in the same way
+to run 30's; run 25's build, on the old machine, is lost, and the fast
+grade's layout is not compared with it.

@@ -243,6 +243,38 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.6% (fast)
+   * - `28 <22_fast_grade.rst>`_, release 1.3 again, stopped
+     - final, GDS; sign-off ended for want of memory
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - `29 <22_fast_grade.rst>`_, release 1.3 again, machine shut down
+     - final, GDS; sign-off cut off
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - `30 <22_fast_grade.rst>`_, release 1.3 rehearsal, sign-off without the lock
+     - final, GDS
+     - 23.9 (fast)
+     - 0
+     - 12.5 (fast)
+     - 0
+     - 0
+     - 53.6% (fast)
+   * - `31 <22_fast_grade.rst>`_, release 1.3, four levels, sign-off
+     - final, GDS
+     - 23.9 (fast)
+     - 0
+     - 12.5 (fast)
+     - 0
+     - 0
+     - 53.6% (fast)
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
@@ -317,3 +349,22 @@ read-back passed, and every released layout was rebuilt byte for byte against
 run 21's build. The one ``make signoff`` therefore did not run to its end, and
 no whole release run was made with the recipe that commit 7c6eb20 and the
 make file commits after it left.
+
+Runs 28 and 29 made the release run again and were cut off: run 28 lost the
+fast grade's sign-off run to the kernel when other work took the memory, and
+run 29 ended with the machine. Run 30, on a new machine, ran uninterrupted and
+passed at every level, but its lock check compared nothing, since the
+reference copy of the locked files was not in place beside the clone. Run 31
+is release 1.3 (`22 <22_fast_grade.rst>`_, section Release 1.3 again). On a clean clone of commit
+93bfd62 with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` ran
+uninterrupted in 119 minutes, ended with exit code 0, and every level gave
+SIGNOFF PASS with the release bars, the lock and the record::
+
+    SIGNOFF PASS arcus_det_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_eco_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make compare-builds`` found the released levels' layouts and views (48
+files) identical to a build of release 1.2's commit 61fc2f9 made on the same
+machine, but for the dates in the GDS and SPEF headers.

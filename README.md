@@ -87,38 +87,40 @@ are in [runs/](runs/README.rst).
 | Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | 17 chains shift | 17 chains shift | own scan shift simulation |
 | Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | none unknown, `OVERFLOW_COUNT` reads 0 | none unknown, `OVERFLOW_COUNT` reads 0 | own four-state run, RTL and netlist |
 | Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | setup -0.251 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.095 ps, func and shift | own read-back |
+| Timing models | each corner's model against flat timing: clock-to-output within 1 ps, shortest period within 1% | not run | not run | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.92 ps at SS, +0.79 at TT, +0.75 at FF; periods +0.38 ps at TT and FF, +6.41 ps (0.75%) at SS | clock-to-output +0.92 ps at SS, +0.69 at TT, +0.48 at FF; periods +0.48 ps at most | own read-back, run 31 |
 | Slot | fast: release 1.1's outline, pins, macros, grid and LEF | | | | | | equal, LEF byte-identical | own slot check |
 
 ## Status
 
-All six levels are signed off. **Release 1.3 is commit b51bf97.** On a
-clean clone of it with `build/` empty, `make signoff SIGNOFF_FLAGS=--release`
-(run 27) built the 1.1 base, the 1.1 ECO revision, the compact derivative and
-the fast grade with their proofs and views, and started their four sign-off
-runs side by side. The machine's memory ran out and the kernel ended two of
-them, the 1.1 base's and the fast grade's, which were run again on the same
-build with the recipe's own command line, as were its own checks and views'
-read-back (runs/22_fast_grade.rst, section Release 1.3). All four gave SIGNOFF
-PASS with the release bars and the record: `arcus_det_r11` and
-`arcus_det_eco_r11` with 30 checks each, `arcus_det_compact` and
-`arcus_det_fast` with 29. Every own check, the slot check and every views'
-read-back passed. The released levels' figures equal runs 14, 21 and 26, and
-their layouts are byte-identical to release 1.2's run 21 build. Since then,
-commit 7c6eb20 made `make signoff` keep at most three sign-off runs going,
-commit 800b3ae made a level's pin file an input of its own floorplan only,
-and commit 0fa451a prints the sign-off logs from the level list. Commit
-27ce596 added the timing models' comparison with flat timing at each corner
-to every views read-back, and commit a26ec11 stops a level's read-back when
-its sign-off report is missing instead of starting a slack run in that
-folder. No whole release run has ended with them yet; the recipe was tried
-with a stand-in for the sign-off command. The other commits after b51bf97
+All six levels are signed off. **Release 1.3 is commit 93bfd62.** On a
+clean clone of it with `build/` empty, one `make signoff SIGNOFF_FLAGS=--release`
+(run 31) built the 1.1 base, the 1.1 ECO revision, the compact derivative and
+the fast grade with their proofs and views, ran their four whole sign-off
+runs three at a time, then every own check, the slot check and the views'
+read-back, uninterrupted, in 119 minutes, and ended with exit code 0. All
+four gave SIGNOFF PASS with the release bars, the lock and the record:
+`arcus_det_r11` and `arcus_det_eco_r11` with 30 checks each,
+`arcus_det_compact` and `arcus_det_fast` with 29. Every own check, the slot
+check and every views' read-back passed, the timing models' comparison with
+flat timing among them (clock-to-output within 0.92 ps at every corner of
+the four levels; shortest periods within 0.74 ps, but for the compact
+derivative's SS model, whose `core_clk` period is 6.41 ps or 0.75% longer,
+see doc/integration.rst). The four levels' figures equal runs 14, 21 and 26,
+and `make compare-builds` found the three released levels' layouts and views
+identical to a build of release 1.2's commit made on the same machine
+(runs/22_fast_grade.rst, section Release 1.3 again). Release 1.3 was first
+named at commit b51bf97 (run 27), whose `make signoff` did not run to its end
+as one command. Of the three attempts between, run 28 lost a sign-off run to
+the kernel for want of memory, run 29 ended with its machine, and run 30
+passed throughout but compared no lock, since the reference copy of the
+locked files was not in place beside its clone. The commits after 93bfd62
 change only documents.
 Release 1.2 is commit 61fc2f9 (run 21), release 1.1 commit 1f40445 (run 14)
 and release 1.0 commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds the
 1.0 revisions and runs their sign-off; its whole sign-off was not run again
 after release 1.0. CI (`.ci/run` on a clean clone, empty HOME) passed on
-commit a26ec11, the last make file change, in 24.4 minutes beside a release
-run's layout builds. signoff/pending is empty.
+commit 93bfd62, the last change outside the documents, in 13.2 minutes beside
+run 30's last sign-off run. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
@@ -154,12 +156,10 @@ clock insertion came out 18 ps over the section's estimate; the fast grade's
 section found the cause (a deeper tree, a slower root and a smaller level-2
 buffer). For the fast grade, the first trial (run 22) was routed before its
 section's review, and the root buffer's and the trunk repeater's places are
-the tree stage's and are not compared with release 1.1's. Release 1.3's
-`make signoff` did not run to its end as one command: two of its sign-off
-runs were ended by the kernel for want of memory and were finished on the
-same build by hand, so an uninterrupted release run with the current recipe
-is still to be made. The README's frame rate scales the bench's 32-row band
-by six; no full frame was simulated.
+the tree stage's and are not compared with release 1.1's. Release 1.3's run
+(run 31) compared the fast grade's layout with run 30's only: run 25's build
+was lost with the machine it was made on. The README's frame rate scales the
+bench's 32-row band by six; no full frame was simulated.
 
 ## Using the repository
 
