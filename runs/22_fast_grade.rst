@@ -266,12 +266,12 @@ the netlist.
 
 No violation was left, so no ECO stage was run on the routed database.
 
-Release 1.3 (run 27)
---------------------
+Release 1.3, first run (run 27)
+-------------------------------
 
-Run 27 is release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-clone of commit b51bf97 with ``build/`` empty. In 51 minutes it built the
-1.0 base, the functional ECO, the 1.1 timing ECO, the compact derivative and
+Run 27 was release 1.3's first run: ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of commit b51bf97 with ``build/`` empty. In 51 minutes it
+built the 1.0 base, the functional ECO, the 1.1 timing ECO, the compact derivative and
 the fast grade, with their proofs, pictures and views, and at 04:43 it
 started the four whole sign-off runs side by side. About eight minutes later
 the machine's 47 GB ran out, and the kernel ended the sign-off runs of the

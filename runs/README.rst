@@ -339,12 +339,12 @@ placed and final DEF and the 1.1 base's final DEF are byte-identical to
 release 1.1's build (run 14), so the flow changes of release 1.2 moved no
 1.x layout.
 
-Run 27 is release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-clone of commit b51bf97 with ``build/`` empty, which rebuilt the four levels
+Run 27 was release 1.3's first run: ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of commit b51bf97 with ``build/`` empty, which rebuilt the four levels
 and ran their sign-off. The machine ran out of memory with four sign-off runs
 side by side, and the two that the kernel ended were run again on the same
 build with the recipe's command line (`22 <22_fast_grade.rst>`_, section
-Release 1.3). All four gave SIGNOFF PASS, the own checks and the views'
+Release 1.3, first run). All four gave SIGNOFF PASS, the own checks and the views'
 read-back passed, and every released layout was rebuilt byte for byte against
 run 21's build. The one ``make signoff`` therefore did not run to its end, and
 no whole release run was made with the recipe that commit 7c6eb20 and the
@@ -355,8 +355,8 @@ fast grade's sign-off run to the kernel when other work took the memory, and
 run 29 ended with the machine. Run 30, on a new machine, ran uninterrupted and
 passed at every level, but its lock check compared nothing, since the
 reference copy of the locked files was not in place beside the clone. Run 31
-is release 1.3 (`22 <22_fast_grade.rst>`_, section Release 1.3 again). On a clean clone of commit
-93bfd62 with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` ran
+is release 1.3 (`22 <22_fast_grade.rst>`_, section Release 1.3 again). On a
+clean clone of commit 93bfd62 with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` ran
 uninterrupted in 119 minutes, ended with exit code 0, and every level gave
 SIGNOFF PASS with the release bars, the lock and the record::
 
