@@ -225,6 +225,7 @@ check to fail on its edit with the given line, and then ``tests/compare/run.sh``
    * - ``compare-builds``
      - ``tests/compare/run.sh``, on two small builds written by
        ``tests/compare/make_builds.py`` that differ only in their dates (which
-       must pass): one DEF coordinate changed, one GDS coordinate changed, a
+       must pass, also with a log beside the views, which a note names as
+       not compared): one DEF coordinate changed, one GDS coordinate changed, a
        GDS cut short, one SPEF capacitance changed, a missing SPEF, a folder
        with logs alone and a path that neither build has

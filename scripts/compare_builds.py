@@ -5,8 +5,9 @@ Usage: compare_builds.py REFERENCE_BUILD NEW_BUILD PATH...
 
 Each PATH is relative to both builds. A folder compares every DEF, LEF,
 Liberty, Verilog, SDC, SPEF and GDS file that either build has in it (not
-below it); logs and pictures are left out. DEF, LEF, Liberty, Verilog and SDC files must
-be equal byte for byte. A SPEF file must be equal but for its *DATE line, and
+below it); other files, such as logs and pictures, are named in a note and
+not compared. DEF, LEF, Liberty, Verilog and SDC files must be equal byte for
+byte. A SPEF file must be equal but for its *DATE line, and
 a GDS file but for the dates in its library and structure headers, which the
 writers take from the clock. A file that is missing from either build, or a
 GDS that cannot be read, fails. Prints one line a file and RESULT PASS or
@@ -83,10 +84,15 @@ def main(argv):
         new_path = os.path.join(new_build, path)
         if os.path.isdir(ref_path) or os.path.isdir(new_path):
             names = set()
+            others = set()
             for folder in (ref_path, new_path):
                 if os.path.isdir(folder):
-                    names.update(n for n in os.listdir(folder)
-                                 if n.endswith(RESULT_SUFFIXES) and os.path.isfile(os.path.join(folder, n)))
+                    for n in os.listdir(folder):
+                        if os.path.isfile(os.path.join(folder, n)):
+                            (names if n.endswith(RESULT_SUFFIXES) else others).add(n)
+            if others:
+                print(f"compare_builds: note {path}: {len(others)} other files not compared "
+                      f"({', '.join(sorted(others)[:3])}{' and more' if len(others) > 3 else ''})")
             if not names:
                 print(f"compare_builds: FAIL {path}: no result files in either build")
                 failures += 1

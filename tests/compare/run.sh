@@ -20,6 +20,11 @@ compare() {
 fresh
 expect pass equal_but_dates "compare_builds: RESULT PASS" compare
 
+# A log beside the views is named as not compared, and the rest still passes
+echo one > "$work/a/level/views/views.log"
+echo two > "$work/b/level/views/views.log"
+expect pass log_beside_views "compare_builds: note level/views: 1 other files not compared (views.log)" compare
+
 # One byte of the DEF changed
 fresh
 sed -i 's/1000 500/1000 501/' "$work/b/level/final/arcus_det.def"
