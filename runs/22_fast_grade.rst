@@ -407,6 +407,32 @@ section Hand-off views):
      - +0.686, +0.482
      - +0.480, +0.352
 
+The fast grade's sign-off run in run 31, in full but for its notes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  design       14 of 14 items passed, 46 s
+    PASS  equiv        6 of 6 items passed, 111 s
+    PASS  lvs          7 of 7 items passed, 302 s
+    PASS  bench        16 of 16 items passed, 674 s
+    PASS  coverage     3 of 3 items passed, 716 s
+    PASS  slack        42 of 42 items passed, 756 s
+    PASS  power        4 of 4 items passed, 890 s
+    PASS  sdc          21 of 21 items passed, 1009 s
+    PASS  ir           2 of 2 items passed, 1331 s
+    PASS  rtl          7 of 7 items passed, 1735 s
+    PASS  drc          3 of 3 items passed, 2258 s
+    PASS  mutants      2 of 2 items passed, 2343 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    (and structure, crossings, grid, placement, electrical, parasitics, corners,
+    exceptions, constrained, clocks, macros, routing and gatesim, all PASS)
+    SIGNOFF PASS arcus_det_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make fast-doc-picture compact-doc-picture`` on run 31's build wrote
+pictures byte-identical to the committed ones of runs 25 and 18
+(doc/images), so the README's pictures stand for run 31's layouts too.
+
 Commit 93bfd62 is release 1.3.
 
 The released levels' layouts against release 1.2's

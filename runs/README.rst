@@ -248,7 +248,7 @@ utilization of the core, cells and taps without fill, plus the macros.
      - not read
      - not read
      - not read
-     - 0
+     - not read
      - not run
      - not read
    * - `29 <22_fast_grade.rst>`_, release 1.3 again, machine shut down
@@ -256,7 +256,7 @@ utilization of the core, cells and taps without fill, plus the macros.
      - not read
      - not read
      - not read
-     - 0
+     - not read
      - not run
      - not read
    * - `30 <22_fast_grade.rst>`_, release 1.3 rehearsal, sign-off without the lock

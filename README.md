@@ -59,8 +59,11 @@ release run of commit 61fc2f9, rebuilt that layout byte for byte and gave
 the same figures with SIGNOFF PASS. The fast column comes from run 26, the
 whole sign-off run of run 25's layout on commit 5e2d115 with `--record`, which
 wrote its rows in runs/signoff.csv, with the own checks, the equivalence
-proof, the slot check and the views' read-back on the same layout. Records
-are in [runs/](runs/README.rst).
+proof, the slot check and the views' read-back on the same layout. The
+timing models row comes from run 31, release 1.3's `make signoff` on commit
+93bfd62, whose record check found the sign-off figures of the 1.1, compact
+and fast levels equal to the rows of runs 14, 20 and 26 that those columns
+come from. Records are in [runs/](runs/README.rst).
 
 | Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | Compact, 1.125 GHz | Fast, 1.25 GHz | From |
 |---|---|---|---|---|---|---|---|---|
