@@ -116,14 +116,15 @@ named at commit b51bf97 (run 27), whose `make signoff` did not run to its end
 as one command. Of the three attempts between, run 28 lost a sign-off run to
 the kernel for want of memory, run 29 ended with its machine, and run 30
 passed throughout but compared no lock, since the reference copy of the
-locked files was not in place beside its clone. The commits after 93bfd62
-change only documents.
+locked files was not in place beside its clone. After 93bfd62, commit
+74152a8 made the build comparison name the files of a folder that it leaves
+out (logs, pictures); the other commits change only documents.
 Release 1.2 is commit 61fc2f9 (run 21), release 1.1 commit 1f40445 (run 14)
 and release 1.0 commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds the
 1.0 revisions and runs their sign-off; its whole sign-off was not run again
 after release 1.0. CI (`.ci/run` on a clean clone, empty HOME) passed on
-commit 93bfd62, the last change outside the documents, in 13.2 minutes beside
-run 30's last sign-off run. signoff/pending is empty.
+commit 636947c, after the last change outside the documents, in 9.3 minutes
+on an idle machine. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
