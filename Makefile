@@ -215,20 +215,22 @@ signoff-1.0: final picture-final eco views views-insertion eco-views
 	  VIEWS_SIGNOFF_START=0 || status=1; \
 	exit $$status
 
-# Release 1.3: the 1.1 revisions (the functional ECO on the 1.0 base and the timing ECO on its result), the
-# compact derivative and the fast grade, with their proofs, checks and views, the four whole sign-off runs, then
-# the own checks, the fast grade's slot check and the views' read-back. R11_, R11_ECO_, COMPACT_ and
-# FAST_SIGNOFF_FLAGS pass flags to one level alone.
+# Release 1.4: the 1.1 revisions (the functional ECO on the 1.0 base and the timing ECO on its result), the
+# compact derivative, the fast grade and the low-power revision, with their proofs, checks and views, the five whole
+# sign-off runs, then the own checks, the slot checks of the fast grade and the low-power revision and the views'
+# read-back. R11_, R11_ECO_, COMPACT_, FAST_ and LP_SIGNOFF_FLAGS pass flags to one level alone.
 R11_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 R11_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # Four sign-off runs side by side ran out of the machine's 47 GB, so at most this many run at once.
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_LEVELS = "arcus_det_r11 $(R11_SIGNOFF_FLAGS)" "arcus_det_eco_r11 $(R11_ECO_SIGNOFF_FLAGS)" \
-  "arcus_det_fast $(FAST_SIGNOFF_FLAGS)" "arcus_det_compact $(COMPACT_SIGNOFF_FLAGS)"
+  "arcus_det_fast $(FAST_SIGNOFF_FLAGS)" "arcus_det_compact $(COMPACT_SIGNOFF_FLAGS)" "arcus_det_lp $(LP_SIGNOFF_FLAGS)"
 signoff: SHELL := /bin/bash
-signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views compact-flow compact-views fast-flow fast-views
+signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views compact-flow compact-views fast-flow fast-views \
+  lp-flow lp-views
 	@mkdir -p $(SIGNOFF_DIR)
 	status=0; running=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -241,9 +243,11 @@ signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views compac
 	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for level in $(SIGNOFF_LEVELS); do set -- $$level; cat $(SIGNOFF_DIR)/$$1.log; done; \
 	$(MAKE) -k r11-checks r11-views-check r11-eco-views-check compact-checks compact-views-check fast-checks fast-views-check \
-	  fast-slot-check || status=1; \
+	  fast-slot-check lp-checks lp-views-check lp-slot-check lp-macro-gates || status=1; \
 	exit $$status
 
 include eco/eco.mk
 include eco/r11.mk
+include eco/lp.mk
 include flow/levels.mk
+include scripts/power.mk

@@ -75,22 +75,30 @@ proc report_tree {stage} {
   }
 }
 
-# Take the SRAM clock pins off their nets until the register tree stands
+# Take the SRAM clock pins off their nets until the register tree stands. An SRAM behind a clock gate that clocks
+# it alone stays on the gate, whose clock pin the tree builder takes as a sink.
 set sram_clocks {}
+set gated_srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
+    set gate [driver_of [$iterm getNet]]
+    if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 2} {
+      lappend gated_srams $inst
+      continue
+    }
     lappend sram_clocks [list $inst [$iterm getNet]]
     $iterm disconnect
   }
 }
+puts "cts: [llength $gated_srams] SRAMs behind clock gates of their own, [llength $sram_clocks] hung on the register tree"
 
 # Find the middle of the logic band below the north macros and beside the east ones
 set core [$block getCoreArea]
 set band_ux [$core xMax]
 set band_uy [$core yMax]
-foreach item $sram_clocks {
-  set box [[lindex $item 0] getBBox]
+foreach macro [concat [lmap item $sram_clocks {lindex $item 0}] $gated_srams] {
+  set box [$macro getBBox]
   if {[$box yMax] == [$core yMax]} {
     set band_uy [expr {min($band_uy, [$box yMin])}]
   } else {

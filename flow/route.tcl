@@ -62,6 +62,13 @@ if {$overflow > 0} {
   error "route: $overflow global route overflow left, so detailed routing is not started"
 }
 
+# Stop a trial here when asked, to judge it before detailed routing
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
+  write_db $report_dir/global_route.odb
+  puts "route: stopped after global routing, as GLOBAL_ROUTE_ONLY asks"
+  exit
+}
+
 # Route in detail
 detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1

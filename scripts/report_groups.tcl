@@ -63,6 +63,9 @@ proc path_group {path_end} {
   set end_name [string map {\\ ""} [get_full_name $end]]
   set start_name [string map {\\ ""} [get_full_name $start]]
   if {![$end is_top_level_port] && [string match ICG* [get_property [$end instance] ref_name]]} {
+    if {[string match *.u_clock_gate.* $end_name]} {
+      return "SRAM clock gate enables"
+    }
     return "clock gate enables"
   }
   if {[string match *_reset.* $start_name] || $start_name in {rst_n lite_rst_n}} {
@@ -123,4 +126,19 @@ foreach group [lsort [dict keys $found]] {
   foreach line [dict get $found $group] {
     puts "report_groups:   $line"
   }
+}
+
+# Give each SRAM clock gate's enable slack and the clock's arrival at the gate and at its macro
+foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
+  set macro_name [get_full_name $macro]
+  regsub {g_[^.]*\.u_macro$} $macro_name u_clock_gate.u_icg gate_name
+  set gate [get_cells -quiet [string map {[ \\[ ] \\]} $gate_name]]
+  if {$gate eq ""} {
+    continue
+  }
+  set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -to [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]] 0] slack]
+  set gate_clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] arrival_max_rise]
+  set macro_clock [get_property [get_pins -of_objects $macro -filter "lib_pin_name == clk"] arrival_max_rise]
+  puts [format "report_groups: gate %s, enable slack %.1f ps, clock at the gate %.1f ps and at the macro %.1f ps" \
+    $gate_name $setup $gate_clock $macro_clock]
 }

@@ -2,13 +2,14 @@
 # Slot check on bad inputs
 
 cd "$(dirname "$0")/../.."
-# Take release 1.1's routed layouts and abstracts, or with the argument placed the base's and the fast grade's
-# placed layouts, which have no abstract yet
+# Take release 1.1's routed layouts and abstracts, or with the argument placed the base's placed layout and the
+# placed layout of the level that the second argument names (the fast grade's by default), which have no abstract yet
 if [ "${1:-}" = placed ]; then
+  level=${2:-fast}
   reference_def=build/flow/place/arcus_det.def
   reference_lef=
-  good_name=good_fast_placed
-  good_def=build/fast/place/arcus_det.def
+  good_name=good_${level}_placed
+  good_def=build/$level/place/arcus_det.def
   good_lef=
 else
   reference_def=build/r11/final/arcus_det.def
