@@ -52,7 +52,20 @@ check-reset-x-netlist:
 
 # Show every check failing on a bad input, and the build comparison on small builds
 check-tests:
-	status=0; bash tests/checks/run.sh || status=1; bash tests/compare/run.sh || status=1; exit $$status
+	status=0; bash tests/checks/run.sh || status=1; bash tests/compare/run.sh || status=1; \
+	bash tests/macro_gates/run.sh || status=1; exit $$status
+
+# The low-power revision's macros behind clock gates of their own, on the layout of LP_GATES_STAGE as it stands
+LP_GATES_STAGE ?= final
+LP_GATES_LOG = $(BUILD)/lp/h_checks/macro_clock_gates_$(LP_GATES_STAGE).log
+.PHONY: lp-macro-gates
+lp-macro-gates:
+	@mkdir -p $(dir $(LP_GATES_LOG))
+	@echo "$@: $(BUILD)/lp/$(LP_GATES_STAGE)/arcus_det.def"
+	@CHECK_LAYOUT=$(BUILD)/lp/$(LP_GATES_STAGE)/arcus_det.def openroad -exit -no_init -threads 4 \
+	  scripts/check_macro_clock_gates.tcl > $(LP_GATES_LOG) 2>&1; \
+	status=$$?; grep "^check_" $(LP_GATES_LOG); \
+	[ $$status -eq 0 ] && grep -q "^check_macro_clock_gates: PASS," $(LP_GATES_LOG)
 
 # The released levels' layouts and views against another build of them in COMPARE_REF: DEF, LEF, Liberty,
 # netlists and SDC byte for byte, SPEF and GDS but for the dates that their writers take from the clock

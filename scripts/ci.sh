@@ -47,12 +47,19 @@ step flow make ci-flow
 # The fast grade's placement, its slot against the base's placed layout, then sign-off's early checks on it
 (make fast-check-floorplan && make fast-early) > build/ci/fast.run.log 2>&1 &
 fast=$!
+# The low-power revision's sources, placement, slot against the base's placed layout and sign-off's early checks
+(make lp-check-floorplan && make lp-early) > build/ci/lp.run.log 2>&1 &
+lp=$!
 step checks make check-tests
 step compact wait "$compact"
 grep -E "^(check_floorplan: (all|FAIL)|[0-9]+ passed|PASS|FAIL|ERROR|SIGNOFF)" build/ci/compact.run.log | tail -n 15
 step fast wait "$fast"
 grep -E "^(check_floorplan: (all|FAIL)|check_abstract: (PASS|FAIL)|run: [0-9]+ as expected|[0-9]+ passed|PASS|FAIL|ERROR|SIGNOFF)" \
   build/ci/fast.run.log | tail -n 15
+step lp wait "$lp"
+grep -E "^(check_floorplan: (all|FAIL)|check_abstract: (PASS|FAIL)|run: [0-9]+ as expected|[0-9]+ passed|PASS|FAIL|ERROR|SIGNOFF)" \
+  build/ci/lp.run.log | tail -n 15
+step lp_gates make lp-macro-gates LP_GATES_STAGE=place
 step function_r11 wait "$r11_function"
 tail -n 12 build/ci/function_r11.run.log
 
