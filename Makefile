@@ -77,7 +77,7 @@ $(eval $(call content_stamp,pdn,$(FLOORPLAN_DB) $(SETTINGS) flow/pdn.tcl flow/gr
 $(eval $(call content_stamp,scan,$(PDN_DB) $(SETTINGS) flow/scan_swap.tcl))
 $(eval $(call content_stamp,place,$(SCAN_DB) $(SDC_FILES) $(SETTINGS) flow/place.tcl))
 $(eval $(call content_stamp,cts,$(PLACE_DB) $(SDC_FILES) $(SETTINGS) flow/cts.tcl flow/timing.tcl $(LAYOUT_HOOK_FILES)))
-$(eval $(call content_stamp,route,$(CTS_DB) $(SDC_FILES) $(SETTINGS) flow/route.tcl flow/timing.tcl $(LAYOUT_HOOK_FILES)))
+$(eval $(call content_stamp,route,$(CTS_DB) $(SDC_FILES) $(SETTINGS) flow/route.tcl flow/recover.tcl flow/timing.tcl $(LAYOUT_HOOK_FILES)))
 $(eval $(call content_stamp,final,$(ROUTE_DB) $(SDC_FILES) $(SETTINGS) flow/final.tcl flow/timing.tcl flow/merge_gds.py $(LAYOUT_HOOK_FILES)))
 $(eval $(call content_stamp,drop,$(FINAL_DEF) $(SETTINGS) flow/drop.tcl flow/grid.tcl))
 $(eval $(call content_stamp,picture,$(PLACE_DEF) $(SETTINGS) flow/picture.tcl))

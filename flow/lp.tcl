@@ -22,3 +22,7 @@ set routed_utilization_band {0.51 0.55}
 set place_density 0.55
 # Repair after global routing may take a port's buffer out, which sign-off's electrical check fails.
 set keep_port_buffers 1
+
+# Routing
+# After global routing, logic cells on paths with 100 ps to spare are taken one size down (flow/recover.tcl).
+set power_recovery_slack 100

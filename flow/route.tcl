@@ -57,6 +57,17 @@ if {[worst_slack max slow] < 0 || [worst_slack min fast] < 0 || [worst_slack min
   report_slack route "repair"
   puts "route: global route overflow $overflow after repair"
 }
+
+# Recover power on paths with slack to spare, where the level's settings ask for it
+if {[info exists power_recovery_slack]} {
+  source flow/recover.tcl
+  with_output_to_variable text {global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose}
+  puts $text
+  set overflow [routed_overflow $text]
+  estimate_parasitics -global_routing
+  report_slack route "recovery"
+  puts "route: global route overflow $overflow after recovery"
+}
 if {$overflow > 0} {
   write_db $report_dir/global_route.odb
   error "route: $overflow global route overflow left, so detailed routing is not started"

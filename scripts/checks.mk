@@ -72,6 +72,7 @@ lp-macro-gates:
 COMPARE_REF ?=
 COMPARE_PATHS ?= flow/place/arcus_det.def flow/final/arcus_det.def flow/final/arcus_det.gds \
   r11/final/arcus_det.def r11/final/arcus_det.gds r11/eco/final/arcus_det.def r11/eco/final/arcus_det.gds \
-  compact/final/arcus_det.def compact/final/arcus_det.gds r11/views r11/eco/views compact/views
+  compact/final/arcus_det.def compact/final/arcus_det.gds fast/final/arcus_det.def fast/final/arcus_det.gds \
+  r11/views r11/eco/views compact/views fast/views
 compare-builds:
 	@python3 scripts/compare_builds.py "$(COMPARE_REF)" $(BUILD) $(COMPARE_PATHS)
