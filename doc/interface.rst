@@ -134,7 +134,9 @@ before it reaches any logic or the other domain, so that every flip-flop sees
 the assertion on a clock edge. ``clk`` and ``lite_clk`` must keep running
 while their resets are low. A reset pulse of any length is stretched to at
 least two internal cycles, and the clock gates are open during reset, so
-every flip-flop is cleared.
+every flip-flop is cleared. The low-power revision's SRAM clock gates clock
+no flip-flop and follow their SRAM's chip enable, so they stay closed during
+reset.
 
 .. list-table::
    :header-rows: 1

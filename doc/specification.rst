@@ -1457,3 +1457,531 @@ in the trunk and the root, and a mean depth of 4.36 cells, as in the base. ``lit
 its seven delay buffers, which place its registers within 8 ps of the core
 clock's mean at the tree stage. The chip balances its tree to the grade's
 views, whose insertion is given in the integration guide.
+
+Low-power revision
+------------------
+
+The low-power revision is release 1.1's design with the clock of every SRAM
+gated by the SRAM's own enable. It is meant for the chip that takes release
+1.1 at 1.125 GHz, whose budget for the block is 68 mW, and it is signed off
+as ``arcus_det_lp``. Release 1.1's ECO revision reads 77.3 mW at sign-off
+(run 14). Each macro's Liberty view charges 1.345 pJ on every edge of its
+clock pin, whether the macro is enabled or not, and nine of the 11 macros
+run on the ungated core clock, which comes to 27.2 mW on the workload by
+the views.
+
+The revision keeps the ECO revision's function, ``OVERFLOW_COUNT``
+included, its ports and its clock pin, and drops into release 1.1's slot.
+The chip takes the revision's timing views, with their clock insertion, in
+place of release 1.1's. It is synthesized and laid out at 888.889 ps by the
+base's stages and signed off there with no timing ECO. The port budgets are
+fractions of the period, so timing at 888.889 ps also covers the 1.08 GHz
+mode. Its settings, read over the base's, set the period, take release
+1.1's pins from the fast grade's file, set the utilization bands, take the
+fast grade's placement density of 0.55 and keep the port buffers from
+repair. This section derives the ones that differ.
+
+What stays fixed
+~~~~~~~~~~~~~~~~
+
+Only the SRAM wrapper and the wiring of its test enable change. Everything
+that the chip's floorplan, routing, grid and software see of the block is
+release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Item
+     - Kept from release 1.1
+     - Checked by
+   * - Function and ports
+     - The ECO revision's function and registers and its 258 signal ports
+     - Release 1.1's bench and cases, unchanged, and equivalence of the
+       final netlist with the patched RTL
+   * - Outline
+     - Die 273.24 x 183.60 um (50,166.9 um2, inside the limits of 49,660 to
+       50,170 um2), core 268.92 x 179.28 um
+     - Slot check, ``DIEAREA``
+   * - Macros
+     - The 11 SRAMs at release 1.1's places and orientations, under their
+       own instance names, since the gate stands beside the macro inside
+       the wrapper
+     - Slot check, every macro
+   * - Pins
+     - The 258 signal pins at release 1.1's positions and layers, and the
+       ``VDD`` and ``VSS`` pins on M9, taken from ``flow/fast_pins.tcl``
+       as in the fast grade
+     - Slot check, every pin shape
+   * - Power grid
+     - Straps, pitches and the narrow M7 straps over the SRAMs
+     - Slot check, every ``VDD`` and ``VSS`` wire and via
+   * - Abstract
+     - The revision's own abstract, written from its routed layout, must be
+       byte-identical to release 1.1's
+     - Slot check, the LEF files
+   * - Clock entry
+     - The ``clk`` pin, the trunk on M6 and M7 (nets ``clk`` and
+       ``clknet_0_clk``) to a root buffer at the same rule (128.2, 49.8 um
+       in run 33) and the same tree settings
+     - The pin by the slot check. The root's place is the tree stage's and
+       is reported, not compared
+
+The slot check is the fast grade's (``scripts/check_abstract.py``), run by
+the make target ``lp-slot-check`` on the revision's routed layout and
+abstract against release 1.1's, built in the same run. It fails on any
+difference, a missing file or section, or a line that it cannot read, and
+its test on bad inputs runs after it. CI runs the same comparison on the
+revision's placed layout against the base's placed layout. Runs 32, 33 and 35
+stopped after global routing, so the routed comparison has not been made
+yet.
+
+The change
+~~~~~~~~~~
+
+The patch ``eco/lp/rtl.patch`` is applied to a copy of release 1.1's
+patched sources in ``build/lp/src``, so ``rtl/`` and the other levels build
+as before. In the SRAM wrapper an ``arcus_clock_gate`` (an
+``ICGx2_ASAP7_75t_L``) stands in front of the macro. Its enable is the
+wrapper's ``ce``, so the macro sees a clock edge only in a cycle in which it
+is accessed. Its test enable is the top's ``scan_en | test_mode``, passed
+down through the engine, post-processing, the row buffer, the weight fetch,
+the decoder and the suppression unit, and it holds the gate open in test
+mode. The macro's ``ce_in`` stays ``ce & ~scan_en``, so the macro is clocked
+but idle during shift. The gate takes ``ce`` rather than that held enable,
+because the test enable opens it during shift anyway.
+
+The store banks were already clocked by the suppression unit's gate, and
+now sit behind two gates in series, the suppression unit's and their own.
+The netlist holds 13 clock gates, the array's, the suppression unit's and
+the 11 new ones. The new gates clock no flip-flop, so the rule of section Clocks, resets and
+modes that a gate's enable includes its domain's reset, and the interface's
+statement that the clock gates are open during reset, do not apply to them.
+Each follows its macro's ``ce``, which is low while its unit is in reset, so
+the macros see no edge during reset. A macro holds nothing that a reset
+clears.
+
+The bench's macro model drives unknown read data after an edge on which the
+macro was not enabled. Release 1.1's nine ungated macros took such an edge
+in every idle cycle, so a unit that used read data later than the cycle
+after its read would have taken unknown data. In the revision a macro sees
+no idle edge in the func mode, and its read data hold from one access to
+the next. The bench therefore no longer shows a use of stale read data as
+unknown, and only the comparison of results would catch one. The interface
+document says nothing of SRAM read data (it says only that a reset leaves
+SRAM contents, section Clocks and resets). The units rely on one rule,
+which the revision keeps: each unit captures read data only in the cycle
+after its own read. The feeder does so by its delayed read enables, the
+row buffer's merge in its capture state, the weight fetch by its read
+marks, the decoder by ``read_issued`` and the suppression unit by
+``data_valid``.
+
+Synthesis and utilization band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis reads the slow corner of every Vt and maps for the real period,
+as for the other levels, and keeps the flip-flops and clock gates that the
+RTL has. The trial synthesis (run 32) gave the netlist below, and run 33
+laid out the same netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Netlist
+     - Release 1.1, 925.926 ps
+     - Compact, 888.889 ps
+     - Low-power, 888.889 ps
+   * - Standard cells
+     - 44,859
+     - 45,871
+     - 45,232
+   * - Registers
+     - 8,637
+     - 8,637
+     - 8,637
+   * - Clock gates
+     - 2
+     - 2
+     - 13
+   * - Cell area (um2)
+     - 6,532.7
+     - 6,595.5
+     - 6,547.7
+   * - LVT, RVT, SLVT by count
+     - 11.4%, 79.6%, 9.0%
+     - 12.1%, 77.5%, 10.3%
+     - 12.1%, 78.9%, 9.0%
+   * - SLVT by area
+     - 6.4%
+     - 8.0%
+     - 6.4%
+
+The floorplan counts 7,177.1 um2 of scan cells (the netlist plus 0.0729 um2
+for each of the 8,633 swapped flip-flops) and 17,863.3 um2 of macros in
+release 1.1's core of 48,212.0 um2. With no growth they fill 51.94% of the
+core, and with the base's allowance of 10% they fill 53.43%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Growth over the scan netlist
+     - Cells (um2)
+     - Utilization
+     - Note
+   * - None
+     - 7,177.1
+     - 51.94%
+     - Lower bound of every band
+   * - 10%
+     - 7,894.8
+     - 53.43%
+     - Floorplan's expectation
+   * - 20.6%
+     - 8,653.3
+     - 55.00%
+     - Top of the routed band
+
+As in the fast grade, the lower bound is the no-growth figure rounded down,
+here to 51%, and the upper bounds are the base's, since the logic band's
+routing was shown only up to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Band
+     - Base
+     - Fast grade
+     - Low-power revision
+   * - Expected at the floorplan, 10% growth
+     - 50% to 56%
+     - 52% to 56%
+     - 51% to 56%
+   * - Placed layout
+     - 49% to 57%
+     - 52% to 57%
+     - 51% to 57%
+   * - Routed layout
+     - 51% to 55%
+     - 52% to 55%
+     - 51% to 55%
+
+Timing
+~~~~~~
+
+A register path must fit 888.889 ps less 25 ps of setup uncertainty at the
+slow corner, and hold is checked at the fast corner with 8 ps, with the
+derates of the fast grade's section. Run 33 read the figures below. Repair
+runs at each stage as in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage (run 33)
+     - Setup, slow (ps)
+     - Hold, fast (ps)
+     - Hold, slow (ps)
+   * - Placed, ideal clocks
+     - +40.0
+     -
+     -
+   * - After the tree and its repair
+     - +29.4
+     - +15.0
+     - +24.7
+   * - Global route, before repair
+     - +21.2
+     - -4.2
+     -
+   * - Global route, after repair
+     - +15.2
+     - +13.7
+     - +31.4
+   * - Global route, after power recovery (run 35)
+     - +17.8
+     - +12.1
+     - +31.1
+
+Global routing ended with no overflow before and after repair. On the global
+route's wires the worst groups were the MAC array (+15.2 ps), the
+requantizer (+17.0 ps), the suppression loop (+19.4 ps) and the box decoder
+(+22.7 ps). The pixel stream read +38.9 ps, SRAM writes and addresses
++66.4 ps, the detection output +67.4 ps and SRAM reads +325.1 ps. The release
+1.1 ECO revision signed off at +17.3 ps of setup (run 14), so the revision
+is expected to close with the base's means and no RTL change beyond the
+gates.
+
+Each gate is a sink of the register tree and is clocked with the
+registers. Its macro is clocked later by the delay of the gate and of the
+buffer that the tree builder put between ``GCLK`` and the macro. The
+enable's setup is
+checked at the gate's ``CLK``. The same signal reaches the macro's
+``ce_in`` and gains the macro's later clock there, so the gate is the check
+that binds. ``scripts/report_groups.tcl`` gives each gate's enable slack
+and the clock at the gate and at the macro.
+
+.. list-table:: SRAM gates at the slow corner, global route (run 33)
+   :header-rows: 1
+   :widths: 24 28 16 16 16
+
+   * - Macro
+     - Enable
+     - Enable slack (ps)
+     - Clock at the gate (ps)
+     - Clock at the macro (ps)
+   * - Row buffer banks 0 to 3
+     - The arbiter's ``bank_ce`` register
+     - 457.9, 438.4, 453.6, 499.5
+     - 205.5, 205.5, 201.9, 192.9
+     - 261.3, 263.8, 261.1, 247.5
+   * - Weight banks 0 to 3
+     - ``issue_valid`` and the bank's address bits
+     - 183.9, 185.8, 173.5, 208.2
+     - 211.0, 200.2, 192.1, 200.3
+     - 267.4, 254.5, 253.5, 255.5
+   * - Table
+     - The decoder's window and decode reads
+     - 236.3
+     - 191.6
+     - 251.6
+   * - Store banks 0 and 1
+     - The pass's ``bank_enable`` register
+     - 586.0, 597.4
+     - 198.5, 200.7
+     - 255.1, 258.3
+
+The row buffers' and the store banks' enables come straight from
+registers. The weight banks' and the table's are decoded after registers,
+and the weight banks' worst path starts at
+``u_engine.u_sequencer.issue_valid``. Their 173.5 ps is the least of the 11.
+
+The macros are clocked 54 to 61 ps after their gates, and so after the
+registers that drive their inputs. The SRAM inputs need 50 ps of hold at
+every corner (55 ps with the SRAM derate), so their hold now takes that
+delay as well, and repair adds hold buffers in front of them. Global routing
+left -4.2 ps of hold at the fast corner before repair and +13.7 ps after it.
+The later clock gives the writes and addresses the same time for setup,
+and takes it from the reads, which keep over 300 ps.
+
+Clock
+~~~~~
+
+The tree is built as in the base, from the same pin, trunk and root rule,
+with the same tree settings. In the released levels the tree stage
+takes each SRAM clock pin off its net and hangs it on the register tree
+beside the pin, one level above the nearest leaf. In the revision an SRAM
+behind a gate of its own stays on its gate, and the gate's clock pin is a
+sink that the tree builder balances with the registers. The store banks'
+gates hang on the suppression unit's gated branch. ``lite_clk`` took 8 delay
+buffers at its pin, where the fast grade keeps seven.
+
+.. list-table:: Clock tree after the tree stage, placement estimate (run 33)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``core_clk`` sinks
+     - 8,551
+     - 8,551
+   * - ``core_clk`` insertion
+     - 209.9 to 231.8 ps, mean 215.9 ps
+     - 134.9 to 155.4 ps
+   * - ``core_clk`` SRAM clock pins
+     - 220.3 to 231.8 ps
+     -
+   * - ``core_clk`` skew
+     - 22.0 ps
+     -
+   * - ``lite_clk`` insertion
+     - 216.0 to 220.1 ps
+     -
+
+On the global route's wires of run 35, read as the tree stage reads them
+(midway between early and late arrival at the slow corner), the registers
+stood at 219.1 to 237.9 ps and the macros at 232.3 to 251.2 ps, so the
+latest sink is a macro and the spread over every sink is 32.1 ps. The
+late arrivals with the derate, which the gate table gives, reach 267.4 ps.
+Insertion is therefore estimated at about 250 ps and skew at about 35 ps,
+against the limits of 350 ps and 80 ps, and the own clock tree check reads
+both on the routed layout. Should skew grow toward the limit, each gate can
+be clocked from a higher level of its tree, as the released levels hang the
+SRAM pins above the leaf, which brings the macros back toward the registers
+and eases their hold, at the cost of the same time on the enable paths,
+which keep at least 173.5 ps.
+
+Power
+~~~~~
+
+Sign-off computes power at the typical corner on the bench's workload. Each
+macro's Liberty view (for example ``fakeram7_256x256.lib``) gives its
+``clk`` pin 1.345 pJ on a rising and 1.345 pJ on a falling edge, with no
+condition on ``ce_in``, so a macro clocked every cycle draws
+2 x 1.345 pJ x 1.125 GHz = 3.03 mW (2.91 mW at 1.08 GHz). Its other pins
+take 0.013 pJ a transition and it leaks 128.9 uW, and the gate changes
+neither. The table counts each macro's enabled cycles and clock edges in
+the workload run of release 1.1's and the revision's RTL (run 34, 419,224
+core cycles). The nine macros on the core clock save
+3.03 mW x (1 - enabled share). The store banks saw only the suppression
+clock's edges before (0.50% of the cycles), so their own gates save about
+1 uW each.
+
+.. list-table:: SRAM clock-pin power at 1.125 GHz by the Liberty views (run 34)
+   :header-rows: 1
+   :widths: 22 26 14 14 24
+
+   * - Macros
+     - Enabled share
+     - Before (mW)
+     - After (mW)
+     - Saving (mW)
+   * - Weight banks 0 to 3
+     - 68.57%, 9.83%, 4.57%, 0.00%
+     - 12.11
+     - 2.51
+     - 9.59 (0.95, 2.73, 2.89, 3.03)
+   * - Row buffer banks 0 to 3
+     - 21.03%, 20.98%, 19.12%, 20.29%
+     - 12.11
+     - 2.46
+     - 9.64 (2.39, 2.39, 2.45, 2.41)
+   * - Table
+     - 0.23%
+     - 3.03
+     - 0.01
+     - 3.02
+   * - Store banks 0 and 1
+     - 0.46% each, clocked in 0.50% of the cycles before
+     - 0.03
+     - 0.03
+     - 0.00
+   * - All 11
+     -
+     - 27.27
+     - 5.01
+     - 22.26
+
+In the revision every macro counts three clock rises more than enabled
+cycles. They fall before the reset has cleared ``ce``, while the enable is
+unknown. The 11 gates draw about 3 uW each by their view at the typical
+corner, 0.03 mW in all. The macro clock pins (25 fF each) and the buffers
+that drive them now switch only in enabled cycles, which saves about
+0.1 mW, so the gates and their buffers are left out of the estimate.
+
+Sign-off counts the macros by their views and adds the specification's
+array power on top. Its power check alone on release 1.1's ECO revision
+(run 34, the layout of run 14) reads 77.29 mW, of which 58.18 mW is the
+macros': 29.00 mW of array power and 29.18 mW from the views, which give
+each of the nine macros on the core clock 3.03 mW of internal power. The
+saving therefore reaches sign-off's figure whole. The power record
+(``runs/23_power_breakdown.rst``) breaks the rest down by unit.
+
+.. list-table:: Power by group at 1.125 GHz on the workload, typical corner
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - Release 1.1 ECO, sign-off (run 34)
+     - Low-power revision, expected
+     - Change
+   * - SRAM array power (specification)
+     - 29.00 mW
+     - 29.00 mW
+     - none
+   * - SRAM views: clock pins
+     - 27.34 mW
+     - 5.08 mW
+     - -22.26 mW
+   * - SRAM views: other pins and leakage
+     - 1.84 mW
+     - 1.84 mW
+     - none
+   * - Clock network
+     - 4.16 mW
+     - 4.2 mW
+     - +0.03 mW for the 11 gates, less the buffers that now switch only
+       when their macro is enabled
+   * - Registers
+     - 11.27 mW
+     - 11.3 mW
+     - none
+   * - Combinational logic
+     - 3.69 mW
+     - 3.7 mW
+     - recovery below
+   * - Total
+     - 77.29 mW
+     - 55.0 mW
+     - -22.3 mW, 13.0 mW under the budget of 68 mW
+
+The revision is therefore expected at about 55 mW with the gates alone, and
+the budget does not need the next means. The report points to two, with
+these savings:
+
+- Registers that load every cycle without need. Registers take 11.27 mW,
+  most of it in their clock pins, and the array's and the suppression's
+  gates already stop the largest groups. Gating another group of registers
+  in the RTL would save a share of its clock-pin power, at most about
+  1 mW for the rest of the engine's pipeline registers, for an RTL change
+  and another review. It is not planned.
+- Sizing recovery on paths with slack. A step after global routing
+  (``flow/recover.tcl``) takes the logic cells on paths with 100 ps to spare
+  one size down. On the trial's global route (run 35) it took 2,425 cells
+  down and lowered the slow corner's power under the flow's default
+  activity from 128.10 to 127.83 mW (0.2%), with setup at +17.8 ps and hold
+  at +12.1 ps after it. The flow's smallest cells are x1, so most logic
+  cells cannot go down, and the saving at sign-off is expected under
+  0.1 mW. The layout tool's own recovery mode resized no cell on this
+  design.
+
+Vt share and drop
+~~~~~~~~~~~~~~~~~
+
+Synthesis uses every Vt, as for the other levels. Sign-off's power is taken
+at the typical corner, where leakage is small against switching, so
+trading SLVT or LVT cells for RVT on paths with slack would recover little
+and is not planned. SLVT cells are capped at 35% of the cells. The trial
+netlist holds 9.0% SLVT by count (6.4% by area, run 32) and the placed
+layout 8.4%, with 20.5% LVT and 71.1% RVT among 49,041 logic cells (run
+33).
+
+The flow's drop estimate at placement read 3.41% on ``VDD`` (run 33), with
+the flow's default activity rather than the workload, so it does not count
+against the limit of 3%. Sign-off's analysis keeps the same figure for each
+macro (section Power grid), and the logic is release 1.1's but for the
+gates, so its drop is expected at or below release 1.1's 0.86% on ``VDD``
+(run 14).
+
+Hazards
+~~~~~~~
+
+- A macro sees no edge while its unit is in reset, so an access in the
+  first cycle after reset is its first edge since the reset began. It is
+  clocked if its ``ce`` meets the gate's setup, as in any cycle. Before the
+  retimed reset clears the enables, ``ce`` and the macro clock are unknown
+  in simulation (three cycles in the workload run), and the four-state reset
+  check on the RTL and the netlist must show every gated clock known once
+  the reset has ended.
+- During shift every gate is open and every macro idle, and in capture
+  ``test_mode`` keeps the gates open. They close only when the test enable
+  falls on the return to the func mode. Both modes hold ``scan_en`` and
+  ``test_mode`` constant, so that fall is timed in neither. It must come
+  while the clocks are stopped, or well clear of a rising edge, so that each
+  gate's latch settles in a low phase and cannot clip the next edge at the
+  macro. In simulation the read data stay unknown after shift until each
+  macro's first access, which no unit captures without a read of its own.
+  The shift test must pass through every chain with every gate open.
+- The ``SE`` pin is held at 1 throughout test mode, so the gate passes every
+  edge in capture too, the macros take every edge as in release 1.1, and the
+  gates' enable inputs are not observed by scan.
+
+Besides the base's own checks (clock skew at most 80 ps and insertion at
+most 350 ps for both clocks at the slow corner, SLVT at most 35%, scan
+shift, four-state reset and equivalence of the final netlist with the
+patched RTL), the revision runs the slot check and
+``scripts/check_macro_clock_gates.tcl``. That check passes only when the
+clock pin of every macro is reached through a clock gate of its own.

@@ -273,3 +273,26 @@ record of the functional ECO is ``runs/13_functional_eco.rst``.
 The rounds that were run, with their figures, are recorded in
 ``runs/eco_rounds.rst``. The tools behind each step are listed in
 ``tools/README.rst``.
+
+Low-power revision
+------------------
+
+The low-power revision, ``arcus_det_lp``, is release 1.1's design with each
+SRAM clocked through a gate of its own. Its sources are revision 1.1's patched
+copy with ``eco/lp/rtl.patch`` applied on top, in ``build/lp/src/``
+(``make lp-src``). The bench, its cases and the model are revision 1.1's,
+unchanged.
+
+The patch puts a clock gate (the clock-gate wrapper, one ICG cell) inside
+the SRAM wrapper, in front of the macro. The macro's own ``ce`` opens it, and
+the test enable (``scan_en`` or ``test_mode``) holds it open in test mode. The
+four units that hold SRAMs pass the test enable down to the wrapper. The
+reason is in the power record (``runs/23_power_breakdown.rst``): each SRAM's
+Liberty view charges its clock-pin energy on every edge whether or not the
+macro is enabled, and on the workload the weight banks are enabled in 0 to
+69% of the cycles, the row buffers in about 20% and the table in 0.23%.
+
+Unlike revision 1.1, the low-power revision is not an ECO on a routed
+layout. It is built by the whole flow from its patched sources with its own
+settings (``flow/lp.tcl``), in release 1.1's slot (Arcus-DET specification,
+section Low-power revision), and signed off at 888.889 ps with no timing ECO.
