@@ -12,7 +12,11 @@ CD-1 onwards come from the review of the compact derivative's floorplan and
 clocking, by a reviewer who had only the requirements, the plan and that
 section. Rows FG-1 onwards come from the review of the fast grade's section
 in the same way, made after the trial runs 22 to 24 and before run 25, the
-first run routed after it.
+first run routed after it. Rows LP-1 onwards come from the review of the
+low-power revision's section, by a reviewer who had only the requirements,
+the plan, that section and the power record of release 1.1's ECO revision,
+made after the trial runs 32, 33 and 35, which stopped after global routing,
+and before run 36, the revision's first detailed route.
 
 .. list-table::
    :header-rows: 1
@@ -356,4 +360,118 @@ first run routed after it.
        release 1.0 was quoted as the reference
      - Low
      - The section lists every setting that differs
+     - None needed
+   * - LP-1
+     - The section said that each SRAM gate is clocked with the registers,
+       but the tree builder balanced the macro pins through the gates, so
+       the gates stand about 55 ps ahead of the registers. Counted with the
+       gates' clock pins the spread would be 49.5 to 68.7 ps, not 32 ps, and
+       the remedy offered (clocking the gates higher) would make skew and the
+       enable paths worse
+     - Medium
+     - Corrected. The gates' clock pins are the capture points of their
+       enables' checks and are not skew sinks. The routed record gives their
+       arrivals beside the check's figures, and a remedy pulls the macro pins
+       back instead of moving the gates
+     - The own clock tree check on run 36's routed layout, and the gate
+       table read again on its extracted wires
+   * - LP-2
+     - A unit that took SRAM read data two cycles after its read would pass
+       the bench, since a gated macro sees no idle edge and the bench's model
+       no longer makes its data unknown
+     - Medium
+     - The stale-read check binds release 1.1's behaviour (read data unknown
+       after every core-clock edge without an access) to every SRAM wrapper
+       and runs the bench's tests with it on the revision's sources. It is
+       seen failing on a copy with a late capture
+     - ``make lp-stale-read-check`` and its test on a bad copy
+   * - LP-3
+     - ``SE`` is held at 1 in test mode, so a gate's enable stuck at 0 leaves
+       its macro unclocked in the func mode and escapes every scan pattern
+     - Medium
+     - Stated in the section and in the test notes. The faults are covered
+       by a functional pattern only: the bench's workload, which reads every
+       SRAM but weight bank 3, or a short frame on the tester
+     - The bench's workload on the netlist (sign-off's gatesim), the test
+       notes in the verification document
+   * - LP-4
+     - The fall of the test enable on leaving test mode is timed in neither
+       mode, and a fall inside a gate's ``SE`` setup window could clip a
+       macro's edge. Capture may write the SRAMs at random
+     - Low
+     - The integration notes require ``scan_en`` and ``test_mode`` to change
+       with both clocks stopped, followed by a reset and a reload of tables
+       and weights
+     - Integration notes, section Low-power revision
+   * - LP-5
+     - "No edge during reset" was wrong at power-on: every macro sees three
+       edges while ``ce`` is still unknown
+     - Low
+     - Reworded: no edge once the retimed reset has cleared the unit, and the
+       edges before are harmless, since tables and weights are loaded after
+       reset
+     - The four-state reset check on the revision's RTL and netlist
+   * - LP-6
+     - Power labels: "clock pins" held 0.05 mW of the other pins, "other pins
+       and leakage" was leakage and output switching, the per-macro figure
+       was not at the workload's clock, and the new layout's logic figures
+       were given as unchanged
+     - Low
+     - Relabelled, the saving given at the workload's 0.888 ns (22.28 mW),
+       the registers' and logic's figures marked as estimates, and the
+       1.08 GHz figure added
+     - Sign-off's power check of the revision and the revision's power
+       record
+   * - LP-7
+     - The macro clock is two cells deeper than the registers that drive the
+       macro, which a zero-delay netlist run could order differently from the
+       RTL, so that sign-off's activity would not be the RTL's
+     - Low
+     - Named as a hazard. The revision's power record compares each macro's
+       clock edges in sign-off's netlist run with the RTL's counts
+     - The revision's power record
+   * - LP-8
+     - The gate table did not say which arrival it gives, and rests on the
+       global route only
+     - Low
+     - The table states late arrivals with the derate, and is read again on
+       the routed layout
+     - ``scripts/report_groups.tcl`` on run 36's extracted wires
+   * - LP-9
+     - The cost of hold repair at about 1,800 macro input bits, now clocked
+       later, was not given
+     - Low
+     - The routed record counts the hold buffers and their area against the
+       utilization band
+     - Run 36's record
+   * - LP-10
+     - The revision's own checks had not run on a routed layout, and the
+       gate check had not been seen failing where a gate is shared
+     - Low
+     - The gate check fails on release 1.1's routed layout at the store banks
+       behind the shared suppression gate as well as at the nine ungated
+       macros. The slot check runs on the routed layout and abstract
+     - ``make lp-macro-gates``, its test, ``make lp-slot-check``
+   * - LP-11
+     - The flow's placement estimate of the drop (3.41% on ``VDD``, default
+       activity at the slow corner) exceeds 3% and was set aside without a
+       comparison
+     - Low
+     - The same estimate read 2.69% on the 1.0 base's placement. It prices
+       no workload, and its rise on the revision was not traced. Sign-off's
+       analysis on the workload decides
+     - Sign-off's ir check of the revision
+   * - LP-12
+     - The interface said that the clock gates are open during reset, which
+       is untrue of the 11 SRAM gates, and said nothing of SRAM contents
+       after a scan test
+     - Low
+     - The interface restricts the statement to the gates in front of
+       flip-flops and states that a test leaves the SRAMs' contents
+       undefined. Window reads are refused while ``BUSY`` is high, as before
+     - None needed
+   * - LP-13
+     - The section cited the power record by its file name
+     - Low
+     - Cited by its title and run
      - None needed

@@ -136,7 +136,9 @@ while their resets are low. A reset pulse of any length is stretched to at
 least two internal cycles, and the clock gates are open during reset, so
 every flip-flop is cleared. The low-power revision's SRAM clock gates clock
 no flip-flop and follow their SRAM's chip enable, so they stay closed during
-reset.
+reset. Scan capture may write the SRAMs, so after a test the tables and
+weights must be loaded again. In the low-power revision ``scan_en`` and
+``test_mode`` must change only while both clocks are stopped.
 
 .. list-table::
    :header-rows: 1

@@ -1308,6 +1308,16 @@ power at 1.125 GHz, 77.3 - 29.0 = 48.3 mW, scales with the clock by
 the typical corner, where the leakage of the 3,449 more LVT cells is small
 against the switching power. The grade is therefore estimated at 84.7 mW.
 
+The 48.3 mW above is not the logic's alone. Release 1.1's power record
+(run record Power of release 1.1's ECO revision by group, run 34) shows that sign-off adds the
+specification's 29 mW to the SRAMs' own Liberty power, so the 48.3 mW holds
+29.2 mW of SRAM power (27.3 mW at their clock pins, which follows the clock,
+and 1.4 mW of leakage) and 19.1 mW of logic. Scaled in that way, the SRAMs'
+clock pins by the clock alone and the logic by the clock and the cell area,
+the grade comes to 29.0 + 1.9 + 27.3 x 1.111 + 19.1 x 1.152 = 83.2 mW, against
+run 26's 82.4 mW. The estimate of the drop below, which scaled the whole
+48.3 mW as the logic's, is high by the same amount.
+
 The block is fed at the same M9 pins through the same grid. If the drop
 follows the total current, it scales by 84.7 / 77.3 = 1.096. If the worst
 node lies in the logic band and follows only the logic's current, it scales
@@ -1557,9 +1567,12 @@ The netlist holds 13 clock gates, the array's, the suppression unit's and
 the 11 new ones. The new gates clock no flip-flop, so the rule of section Clocks, resets and
 modes that a gate's enable includes its domain's reset, and the interface's
 statement that the clock gates are open during reset, do not apply to them.
-Each follows its macro's ``ce``, which is low while its unit is in reset, so
-the macros see no edge during reset. A macro holds nothing that a reset
-clears.
+Each follows its macro's ``ce``, which is low once the retimed reset has
+cleared its unit, so the macros see no edge from then until the end of the
+reset. Before that, at power-on, ``ce`` is unknown, and the workload run
+counts three clock edges at every macro in those cycles. A macro holds
+nothing that a reset clears, and the tables and weights are loaded after
+reset, so edges before it are harmless.
 
 The bench's macro model drives unknown read data after an edge on which the
 macro was not enabled. Release 1.1's nine ungated macros took such an edge
@@ -1714,14 +1727,16 @@ requantizer (+17.0 ps), the suppression loop (+19.4 ps) and the box decoder
 is expected to close with the base's means and no RTL change beyond the
 gates.
 
-Each gate is a sink of the register tree and is clocked with the
-registers. Its macro is clocked later by the delay of the gate and of the
-buffer that the tree builder put between ``GCLK`` and the macro. The
-enable's setup is
-checked at the gate's ``CLK``. The same signal reaches the macro's
-``ce_in`` and gains the macro's later clock there, so the gate is the check
-that binds. ``scripts/report_groups.tcl`` gives each gate's enable slack
-and the clock at the gate and at the macro.
+The tree builder balances the macros' clock pins with the registers,
+through their gates, so each gate is clocked about 55 ps ahead of the
+registers: the delay of the gate and of the buffer that the builder put
+between ``GCLK`` and the macro. The enable's setup is checked at the gate's
+``CLK``, and its path pays for the earlier clock. The same signal reaches
+the macro's ``ce_in`` and gains the macro's later clock there, so the gate
+is the check that binds, by about 35 ps. ``scripts/report_groups.tcl``
+gives each gate's enable slack and the late arrival, with the derate, of
+the clock at the gate and at the macro. The table comes from the global
+route, and the routed record reads it again on the extracted layout.
 
 .. list-table:: SRAM gates at the slow corner, global route (run 33)
    :header-rows: 1
@@ -1773,8 +1788,10 @@ The tree is built as in the base, from the same pin, trunk and root rule,
 with the same tree settings. In the released levels the tree stage
 takes each SRAM clock pin off its net and hangs it on the register tree
 beside the pin, one level above the nearest leaf. In the revision an SRAM
-behind a gate of its own stays on its gate, and the gate's clock pin is a
-sink that the tree builder balances with the registers. The store banks'
+behind a gate of its own stays on its gate, and the tree builder balances
+the macro's clock pin, behind the gate, with the registers. The gates' clock
+pins are not sinks for skew: each is the capture point of its enable's
+clock-gating check. The store banks'
 gates hang on the suppression unit's gated branch. ``lite_clk`` took 8 delay
 buffers at its pin, where the fast grade keeps seven.
 
@@ -1808,11 +1825,12 @@ latest sink is a macro and the spread over every sink is 32.1 ps. The
 late arrivals with the derate, which the gate table gives, reach 267.4 ps.
 Insertion is therefore estimated at about 250 ps and skew at about 35 ps,
 against the limits of 350 ps and 80 ps, and the own clock tree check reads
-both on the routed layout. Should skew grow toward the limit, each gate can
-be clocked from a higher level of its tree, as the released levels hang the
-SRAM pins above the leaf, which brings the macros back toward the registers
-and eases their hold, at the cost of the same time on the enable paths,
-which keep at least 173.5 ps.
+both on the routed layout. Counted with the 13 gates' clock pins, which stand at 182 to 211 ps, the
+spread would be 49.5 to 68.7 ps. The own check counts registers and macros,
+as for every level, and the routed record gives the gates' arrivals beside
+it. Should skew grow toward the limit, the macro pins are brought back into
+the registers' window by a smaller buffer behind the gate, not by moving the
+gates, which would take more from the enable paths.
 
 Power
 ~~~~~
@@ -1876,9 +1894,12 @@ Sign-off counts the macros by their views and adds the specification's
 array power on top. Its power check alone on release 1.1's ECO revision
 (run 34, the layout of run 14) reads 77.29 mW, of which 58.18 mW is the
 macros': 29.00 mW of array power and 29.18 mW from the views, which give
-each of the nine macros on the core clock 3.03 mW of internal power. The
-saving therefore reaches sign-off's figure whole. The power record
-(``runs/23_power_breakdown.rst``) breaks the rest down by unit.
+each of the nine macros on the core clock 3.029 mW of internal power at
+the workload's clock of 0.888 ns (1.126 GHz). The saving therefore reaches
+sign-off's figure whole, 3.029 mW x 7.354 = 22.28 mW over the nine. The
+power record breaks the rest down by unit. The registers' and logic's
+figures for the revision are estimates: it is a new synthesis and layout,
+with hold buffers at the macro inputs.
 
 .. list-table:: Power by group at 1.125 GHz on the workload, typical corner
    :header-rows: 1
@@ -1892,11 +1913,11 @@ saving therefore reaches sign-off's figure whole. The power record
      - 29.00 mW
      - 29.00 mW
      - none
-   * - SRAM views: clock pins
+   * - SRAM views: internal power, clock pins and the others' 0.05 mW
      - 27.34 mW
-     - 5.08 mW
-     - -22.26 mW
-   * - SRAM views: other pins and leakage
+     - 5.06 mW
+     - -22.28 mW
+   * - SRAM views: leakage and output switching
      - 1.84 mW
      - 1.84 mW
      - none
@@ -1907,27 +1928,32 @@ saving therefore reaches sign-off's figure whole. The power record
        when their macro is enabled
    * - Registers
      - 11.27 mW
-     - 11.3 mW
-     - none
+     - 11.3 mW, estimate
+     - none expected
    * - Combinational logic
      - 3.69 mW
-     - 3.7 mW
+     - 3.7 mW, estimate
      - recovery below
    * - Total
      - 77.29 mW
      - 55.0 mW
      - -22.3 mW, 13.0 mW under the budget of 68 mW
 
+At 1.08 GHz the dynamic part scales with the clock, and the array power and
+leakage do not, which gives about 54.0 mW.
+
 The revision is therefore expected at about 55 mW with the gates alone, and
 the budget does not need the next means. The report points to two, with
 these savings:
 
 - Registers that load every cycle without need. Registers take 11.27 mW,
-  most of it in their clock pins, and the array's and the suppression's
-  gates already stop the largest groups. Gating another group of registers
-  in the RTL would save a share of its clock-pin power, at most about
-  1 mW for the rest of the engine's pipeline registers, for an RTL change
-  and another review. It is not planned.
+  10.28 mW of it at their clock pins. The MAC array's registers stand behind
+  the array's gate, which is open in about 99% of the cycles because the
+  array is that busy, and the suppression's behind its own. Gating other
+  registers by their load enables would save a share of their clock-pin
+  power, which the record does not break down by register group, so no
+  figure is given. It would take an RTL change and another review, and is
+  not planned while the gates alone leave 13 mW in hand.
 - Sizing recovery on paths with slack. A step after global routing
   (``flow/recover.tcl``) takes the logic cells on paths with 100 ps to spare
   one size down. On the trial's global route (run 35) it took 2,425 cells
@@ -1959,29 +1985,46 @@ gates, so its drop is expected at or below release 1.1's 0.86% on ``VDD``
 Hazards
 ~~~~~~~
 
-- A macro sees no edge while its unit is in reset, so an access in the
-  first cycle after reset is its first edge since the reset began. It is
-  clocked if its ``ce`` meets the gate's setup, as in any cycle. Before the
-  retimed reset clears the enables, ``ce`` and the macro clock are unknown
-  in simulation (three cycles in the workload run), and the four-state reset
-  check on the RTL and the netlist must show every gated clock known once
-  the reset has ended.
+- A macro sees no edge once the retimed reset has cleared its unit, so an
+  access in the first cycle after reset is its first edge since then. It is
+  clocked if its ``ce`` meets the gate's setup, as in any cycle, with no
+  added latency: the gate's latch takes ``ce`` in the low phase after the
+  edge that set it, and the macro's next edge samples the access, as release
+  1.1's macro did.
 - During shift every gate is open and every macro idle, and in capture
-  ``test_mode`` keeps the gates open. They close only when the test enable
-  falls on the return to the func mode. Both modes hold ``scan_en`` and
-  ``test_mode`` constant, so that fall is timed in neither. It must come
-  while the clocks are stopped, or well clear of a rising edge, so that each
-  gate's latch settles in a low phase and cannot clip the next edge at the
-  macro. In simulation the read data stay unknown after shift until each
-  macro's first access, which no unit captures without a read of its own.
-  The shift test must pass through every chain with every gate open.
-- The ``SE`` pin is held at 1 throughout test mode, so the gate passes every
-  edge in capture too, the macros take every edge as in release 1.1, and the
-  gates' enable inputs are not observed by scan.
+  ``test_mode`` keeps the gates open, so capture may write the SRAMs at
+  random. The gates close when the test enable falls on the return to the
+  func mode. Both modes hold ``scan_en`` and ``test_mode`` constant, so that
+  fall is timed in neither, and a fall within the gate's ``SE`` setup window
+  (42 to 99 ps at SS) could clip an edge at a macro. ``scan_en`` and
+  ``test_mode`` must therefore change only while ``clk`` and ``lite_clk`` are
+  stopped, and a test must be followed by a reset and a reload of the tables
+  and weights. The integration notes state this rule.
+- The ``SE`` pin is held at 1 throughout test mode, so scan cannot test the
+  new gates. A gate's enable stuck at 0 would leave its macro unclocked in
+  the func mode and escape every scan pattern, and the logic that forms
+  each ``ce`` drives nothing else that scan observes. These faults are
+  covered only by a functional pattern (the bench's workload, or a short
+  frame on the tester), and the test notes list them.
+- The bench's macro model no longer makes read data unknown in idle cycles,
+  because the macro sees none, so a unit that took read data later than the
+  cycle after its own read would pass the bench. The project's stale-read
+  check binds a model of release 1.1's behaviour to every SRAM wrapper,
+  making read data unknown after every core-clock edge without an access,
+  and runs the bench's tests with it on the revision's sources.
+- The macro clock is now two cells deeper than the registers that drive the
+  macro's inputs. The zero-delay netlist run from which sign-off takes its
+  activity must clock each macro as the RTL does, so the revision's power
+  record compares the clock edges at each macro's pin in that run with the
+  RTL's counts.
 
 Besides the base's own checks (clock skew at most 80 ps and insertion at
 most 350 ps for both clocks at the slow corner, SLVT at most 35%, scan
 shift, four-state reset and equivalence of the final netlist with the
-patched RTL), the revision runs the slot check and
+patched RTL), the revision runs the slot check, the stale-read check and
 ``scripts/check_macro_clock_gates.tcl``. That check passes only when the
-clock pin of every macro is reached through a clock gate of its own.
+clock pin of every macro is reached through a clock gate that clocks it
+alone. It is seen failing on release 1.1's routed layout, at the nine
+ungated macros and at the store banks behind the suppression unit's shared
+gate, and on layouts edited to put one macro back on the ungated clock or
+to tie one gate's enable.
