@@ -243,7 +243,8 @@ signoff: r11-final r11-proofs r11-picture r11-eco r11-views r11-eco-views compac
 	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for level in $(SIGNOFF_LEVELS); do set -- $$level; cat $(SIGNOFF_DIR)/$$1.log; done; \
 	$(MAKE) -k r11-checks r11-views-check r11-eco-views-check compact-checks compact-views-check fast-checks fast-views-check \
-	  fast-slot-check lp-checks lp-views-check lp-slot-check lp-macro-gates || status=1; \
+	  fast-slot-check lp-checks lp-views-check lp-slot-check lp-macro-gates lp-macro-activity lp-stale-read-check \
+	  || status=1; \
 	exit $$status
 
 include eco/eco.mk
@@ -251,3 +252,4 @@ include eco/r11.mk
 include eco/lp.mk
 include flow/levels.mk
 include scripts/power.mk
+include scripts/stale_read.mk

@@ -60,6 +60,9 @@ step lp wait "$lp"
 grep -E "^(check_floorplan: (all|FAIL)|check_abstract: (PASS|FAIL)|run: [0-9]+ as expected|[0-9]+ passed|PASS|FAIL|ERROR|SIGNOFF)" \
   build/ci/lp.run.log | tail -n 15
 step lp_gates make lp-macro-gates LP_GATES_STAGE=place
+step lp_activity make lp-macro-activity
+step lp_stale_read make lp-stale-read-check
+step stale_read_tests bash tests/stale_read/run.sh
 step function_r11 wait "$r11_function"
 tail -n 12 build/ci/function_r11.run.log
 
