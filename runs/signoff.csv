@@ -76,6 +76,21 @@ arcus_det_fast,setup_slack_ns,0.023915
 arcus_det_fast,synth_cells,46818
 arcus_det_fast,timed_endpoints,38399
 arcus_det_fast,wire_length_um,499386
+arcus_det_lp,bench_mac_util_pct,98.85
+arcus_det_lp,bench_nms_box_cycles,138
+arcus_det_lp,cell_area_um2,7626.26
+arcus_det_lp,core_area_um2,48212
+arcus_det_lp,die_area_um2,50166.9
+arcus_det_lp,excepted_endpoints,28
+arcus_det_lp,exceptions,6
+arcus_det_lp,hold_slack_ns,0.012931
+arcus_det_lp,max_delays_ns,5.44444
+arcus_det_lp,period_ns,0.888889
+arcus_det_lp,power_mw,54.4438
+arcus_det_lp,setup_slack_ns,0.0304
+arcus_det_lp,synth_cells,45232
+arcus_det_lp,timed_endpoints,38421
+arcus_det_lp,wire_length_um,485194
 arcus_det_r11,bench_mac_util_pct,98.85
 arcus_det_r11,bench_nms_box_cycles,138
 arcus_det_r11,cell_area_um2,7683.91

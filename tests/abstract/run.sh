@@ -18,7 +18,8 @@ else
   good_def=build/r11/eco/final/arcus_det.def
   good_lef=build/r11/eco/views/arcus_det.lef
 fi
-work=build/abstract_tests
+# Keep each case's logs apart, since two levels can run this test at once
+work=build/abstract_tests/$good_name
 passed=0
 failed=0
 
