@@ -61,6 +61,29 @@ either side of the 53% that sized the core. It stands in the flow settings as
 ``make compact-checks`` reads, set it to 65% to 70%. The fast grade's, which
 ``make fast-checks`` reads, set it to 52% to 55%.
 
+The low-power revision adds three checks of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Make target
+     - Limit
+     - Measured
+   * - ``lp-macro-gates``
+     - Every macro behind a clock gate that clocks it alone
+     - The driver of each macro's clock pin back through buffers and
+       inverters, the gate's enable driver and its clock from the ``clk`` port
+   * - ``lp-macro-activity``
+     - No clock edge at a macro without an access
+     - Each SRAM's enabled cycles and clock edges in the workload on the RTL,
+       with a counter bound to every SRAM wrapper
+   * - ``lp-stale-read-check``
+     - The bench's twelve tests pass
+     - The bench on the low-power sources with each SRAM's read data made
+       unknown after every core-clock edge without an access, as release
+       1.1's ungated macros had it
+
 Running the checks
 ------------------
 
@@ -222,6 +245,24 @@ check to fail on its edit with the given line, and then ``tests/compare/run.sh``
        by one track, a pin on another layer, a moved macro, a missing M8
        strap, a LEF pin moved by one track, a wider LEF size, a DEF without
        its pins and a missing LEF
+   * - ``lp-macro-gates``
+     - ``tests/macro_gates/run.sh``, on a small DEF or a given layout: one
+       macro's clock pin moved onto its gate's input clock net, one gate's
+       enable tied high, and a missing layout. Release 1.1's routed layout
+       fails it too, at the nine ungated SRAMs and at the two store banks
+       behind the suppression unit's shared gate
+   * - ``lp-macro-activity``
+     - ``tests/power/run.sh`` (with ``r11-macro-activity`` and
+       ``power-groups``): a copy of the low-power sources whose test enable
+       holds every SRAM gate open, the counter on a signal never high, a
+       twelfth instance listed, a failing workload, a sign-off folder without
+       its power step, a configuration without one macro's power and
+       sign-off's total raised by 1 mW
+   * - ``lp-stale-read-check``
+     - ``tests/stale_read/run.sh``: a copy of the low-power sources whose
+       decoder takes the table's read word a cycle late (caught with the
+       check, missed by the bench alone), a wrong instance count, a missing
+       source file, a missing cases folder and an unknown test
    * - ``compare-builds``
      - ``tests/compare/run.sh``, on two small builds written by
        ``tests/compare/make_builds.py`` that differ only in their dates (which

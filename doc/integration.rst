@@ -14,7 +14,8 @@ Revisions
 ---------
 
 Four revisions of the full-size block exist, two of release 1.0 and two of
-release 1.1, with a compact derivative and a fast grade of release 1.1. Each release
+release 1.1, with a compact derivative, a fast grade and a low-power revision of
+release 1.1. Each release
 has a base revision, signed off at 1.08 GHz, and an ECO revision made from
 the base's routed database by timing ECO rounds that swap threshold voltages,
 resize and buffer, signed off at 1.125 GHz. Release 1.1 adds one read-only
@@ -29,7 +30,11 @@ section Compact derivative). It is synthesized and laid out from release
 The fast grade, ``arcus_det_fast``, has release 1.1's function in release
 1.1's slot. It is synthesized and laid out from release 1.1's sources at
 800 ps and signed off at 1.25 GHz (Arcus-DET specification, section Fast
-grade).
+grade). The low-power revision, ``arcus_det_lp``, has release 1.1's function in
+release 1.1's slot with each SRAM clocked through a gate of its own. It is
+synthesized and laid out from release 1.1's sources with that change at
+888.889 ps and signed off at 1.125 GHz (Arcus-DET specification, section
+Low-power revision).
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +68,11 @@ grade).
      - 800 ps (1.25 GHz)
      - ``arcus_det_fast``
      - The RTL of release 1.1, through the whole flow in release 1.1's slot
+   * - Low-power revision
+     - 888.889 ps (1.125 GHz)
+     - ``arcus_det_lp``
+     - The RTL of release 1.1 with the SRAM clock gates, through the whole
+       flow in release 1.1's slot
 
 Release 1.1 differs from 1.0 only by the register. Release 1.2 consists of
 the two 1.1 revisions, unchanged, and the compact derivative. The existing
@@ -72,14 +82,16 @@ once it is qualified. The ECO revisions also run at the base's rate. The
 cost-reduced chip takes the compact derivative, which serves both rates.
 Release 1.3 adds the fast grade, which the faster grade of the camera chip
 takes at 1.25 GHz. It serves 1.08 and 1.125 GHz too, and it fits any floorplan
-made for release 1.x.
+made for release 1.x. Release 1.4 adds the low-power revision, which a chip that takes
+release 1.1 at 1.125 GHz within 68 mW takes in its place. It serves 1.08 GHz
+too and fits the same floorplan.
 
 The four 1.x revisions share the outline, the pins and their order, the
 power grid and its pins on M9, and the clock roots and trunks, so the LEF
 abstract of every 1.x revision is the same and you can swap one for another
-without touching the floorplan. The fast grade's abstract is the same file,
-byte for byte, and its pins, macros and power grid are release 1.1's, so it
-drops into the same place. The compact derivative differs from them in
+without touching the floorplan. The fast grade's and the low-power
+revision's abstracts are the same file, byte for byte, and their pins, macros
+and power grid are release 1.1's, so they drop into the same place. The compact derivative differs from them in
 outline, pin positions and power pins, and its abstract differs with them. The
 supply is the same in every level, one ``VDD`` and ``VSS``. The levels differ
 in timing, and 1.1 and the derivative in their netlists, so the chip's timing
@@ -807,3 +819,134 @@ from its routed database at 800 ps, with the names and contents of the table
 in section Views. ``make fast-views-check`` reads them back and compares them
 with the fast grade's sign-off run, and ``make fast-slot-check`` compares the
 routed layout and the LEF with release 1.1's.
+
+Low-power revision
+------------------
+
+The low-power revision, ``arcus_det_lp``, is release 1.1's design with each
+SRAM clocked through a gate of its own, for a chip that takes release 1.1 at
+1.125 GHz within a power budget of 68 mW. It has release 1.1's function,
+ports, pins, abstract, supply, resets, test pins, port drivers, load, clock
+uncertainty and derates, so the sections Pins, Resets and Power apply to it,
+except for the power figures. Its LEF is release 1.1's, byte for byte, and
+its GDS has release 1.1's outline, pins, macros and power grid, so you can
+put it in place of a 1.x revision without touching the chip's floorplan,
+routing or grid. It differs in its netlist, its timing views, its clock
+insertion and its power. It is laid out and signed off at 888.889 ps, which
+also covers 1.08 GHz, since the port budgets are shares of the period. The
+figures in this section come from the views of run 36's layout and its
+sign-off run (run 37).
+
+Clocks
+~~~~~~
+
+Both clocks enter at release 1.1's pins, and the trees are built as in
+release 1.x, with the same trunk and root rule. Each SRAM's clock passes a
+clock gate beside it, and the tree builder balances the SRAMs' clock pins
+with the registers through their gates. ``clk`` reaches 8,551 sinks and
+``lite_clk`` 97. ``make lp-views`` prints the figures in the table as it
+writes the views.
+
+.. list-table:: Clock insertion from the pin to the sinks, without on-chip variation, views of run 36
+   :header-rows: 1
+   :widths: 16 12 20 28 24
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Range (ps)
+     - Release 1.1 mean, run 14 (ps)
+   * - ``clk``
+     - SS
+     - 212.2
+     - 199.2 to 228.9
+     - 201.4
+   * - ``clk``
+     - TT
+     - 166.2
+     - 158.3 to 178.2
+     - 154.8
+   * - ``clk``
+     - FF
+     - 142.4
+     - 135.7 to 152.6
+     - 130.3
+   * - ``lite_clk``
+     - SS
+     - 204.2
+     - 202.5 to 204.9
+     - 194.9
+   * - ``lite_clk``
+     - TT
+     - 152.8
+     - 151.1 to 153.7
+     - 145.2
+   * - ``lite_clk``
+     - FF
+     - 124.2
+     - 122.3 to 125.4
+     - 117.9
+
+The mean insertion of ``clk`` is 10.8 to 12.1 ps later than release 1.1's,
+and that of ``lite_clk`` 6.3 to 9.3 ps later. The chip's tree must deliver
+both clocks with their rising edges aligned, as for release 1.x, and balance
+its own sinks to the revision's mean insertion in this table. The port
+budgets are release 1.1's ECO revision's at 888.889 ps (section Port
+budgets).
+
+Test mode
+~~~~~~~~~
+
+The SRAM gates are held open in test mode, and their closing when
+``test_mode`` falls is timed in neither mode. Change ``scan_en`` and
+``test_mode`` only while ``clk`` and ``lite_clk`` are stopped, and after a
+test assert both resets and load the tables and weights again, since scan
+capture may write the SRAMs. Scan cannot test the gates' enables, so the
+functional test on the tester must read every SRAM (Arcus-DET
+specification, section Low-power revision).
+
+Power
+~~~~~
+
+The revision has release 1.x's supply and M9 straps. Its sign-off run (run
+37) read 54.4 mW on the bench's workload at TT and 1.125 GHz, against
+77.3 mW for the 1.1 ECO revision on the same die, and a static drop of
+0.46% on ``VDD`` and 0.48% on ``VSS``. About 53.5 mW is expected at 1.08 GHz, where the array power and
+leakage stay and the rest follows the clock. These figures rest on the
+SRAMs' typical views and are estimates. The chip's grid and bumps must hold
+their share to 3% less the block's drop on each rail.
+
+Views
+~~~~~
+
+``make lp-views`` writes the revision's views into ``build/lp/views/`` from
+its routed database at 888.889 ps, with the names and contents of the table
+in section Views. ``make lp-views-check`` reads them back and compares them
+with the revision's sign-off run, and ``make lp-slot-check`` compares the
+routed layout and the LEF with release 1.1's.
+
+Which chip takes which level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chip
+     - Level
+     - Rate
+   * - Camera chip, every product mode
+     - ``arcus_det_r11`` (1.1 base)
+     - 1.08 GHz
+   * - Camera chip, higher-resolution sensor mode
+     - ``arcus_det_eco_r11`` (1.1 ECO)
+     - 1.125 GHz and 1.08 GHz
+   * - Camera chip within the 68 mW budget
+     - ``arcus_det_lp`` (low-power revision)
+     - 1.125 GHz and 1.08 GHz
+   * - Cost-reduced chip
+     - ``arcus_det_compact``
+     - 1.125 GHz and 1.08 GHz
+   * - Faster grade of the camera chip
+     - ``arcus_det_fast``
+     - 1.25 GHz, 1.125 GHz and 1.08 GHz

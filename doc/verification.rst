@@ -570,3 +570,33 @@ These are the weaknesses of the 1.1 checks:
   returned the previous count, as the update rule allows.
 - No make target runs the patched four-state reset bench: the own checks run
   ``tb/reset_x/reset_x_tb.sv`` of 1.0.
+
+Low-power revision
+------------------
+
+The low-power revision runs the same bench on its own sources, which are
+revision 1.1's with the SRAM clock gates (``build/lp/src``). Its sign-off run
+(run 37) passed the bench's sixteen items, covered 99.39% of lines and
+98.65% of branches, and caught 28 of the 30 mutants drawn over all modules
+and 19 of the 20 in control logic. Two survivors are revision 1.1's
+(``weight_req`` set by the reset, and the requantizer's pair hold). The third
+holds the test enable of row buffer bank 0's SRAM gate at 1, which keeps that
+gate open and changes only power, as the surviving mutant of the MAC array's
+gate does. The bench is locked as released in 1.1 and is not changed for
+it. ``make lp-macro-activity`` fails on a copy whose test enable holds every
+SRAM gate open, since each macro is then clocked in cycles without an
+access.
+
+A gated SRAM sees no edge in a cycle without an access, so its read data hold
+until its next access, and the bench's macro model no longer makes them
+unknown in idle cycles. ``make lp-stale-read-check`` puts that back: it binds
+a module to every SRAM wrapper that makes the read data unknown after every
+core-clock edge without an access, as release 1.1's ungated macros had it,
+and runs the bench's twelve tests with it. All twelve pass. On a copy whose
+decoder takes the table's word a cycle late, the check fails the registers
+and core reset tests, and the bench alone passes them.
+
+The SRAM gates are open in test mode, so scan does not test their enables. A
+gate whose enable is stuck at 0 leaves its macro unclocked and is seen only
+by a functional pattern, such as the workload, which reads every SRAM but
+weight bank 3.

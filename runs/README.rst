@@ -275,6 +275,46 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.6% (fast)
+   * - `32 <24_low_power.rst>`_, low-power revision at 888.889 ps (trial)
+     - global route
+     - 15.2
+     - 0
+     - 13.7
+     - 0
+     -
+     - 53.4%
+   * - `33 <24_low_power.rst>`_, low-power, bands set (trial)
+     - global route
+     - 15.2
+     - 0
+     - 13.7
+     - 0
+     -
+     - 53.4%
+   * - `35 <24_low_power.rst>`_, low-power, power recovery (trial)
+     - global route
+     - 17.8
+     - 0
+     - 12.1
+     - 0
+     -
+     - 53.3%
+   * - `36 <24_low_power.rst>`_, low-power, first detailed route
+     - final, GDS
+     - 25.0
+     - 0
+     - 13.9
+     - 0
+     - 0
+     - 53.2%
+   * - `37 <24_low_power.rst>`_, low-power revision, sign-off
+     - final, GDS
+     - 30.4
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 53.21%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
@@ -368,3 +408,12 @@ SIGNOFF PASS with the release bars, the lock and the record::
 ``make compare-builds`` found the released levels' layouts and views (48
 files) identical to a build of release 1.2's commit 61fc2f9 made on the same
 machine, but for the dates in the GDS and SPEF headers.
+
+Runs 32 to 37 laid out and signed off the low-power revision
+(`24 <24_low_power.rst>`__). Runs 32, 33 and 35 stopped after global routing,
+before the section's review, and their area is the legalizer's after the
+repair on the global route's wires. Run 34 laid out nothing: it is sign-off's power check alone on
+release 1.1's ECO revision, rebuilt on this machine, and its breakdown by
+group (`23 <23_power_breakdown.rst>`__), the reason for the revision's gates.
+Run 37 is the whole sign-off run of run 36's layout with ``--record``, which
+wrote the level's rows in ``signoff.csv``.

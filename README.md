@@ -41,9 +41,35 @@ the engine keeps up with about 590 frames a second (534 at 1.125 GHz and 513
 at 1.08 GHz). That figure scales the bench's band by six and leaves out the
 edge rows of a full frame, which the bench does not run.
 
+Release 1.4 adds the low-power revision, `arcus_det_lp`, for a chip that
+takes release 1.1 at 1.125 GHz within a budget of 68 mW for the block. It is
+release 1.1's function in release 1.1's slot, with each SRAM clocked through
+a clock gate of its own that the SRAM's chip enable opens, so that a macro
+sees a clock edge only when it is accessed. Each SRAM's Liberty view charges
+1.345 pJ on every clock edge, and release 1.1's nine ungated SRAMs spent
+27.3 of its 77.3 mW there (run record [Power of release 1.1's ECO revision
+by group](runs/23_power_breakdown.rst)). The gates are a
+patch on release 1.1's sources (`eco/lp/rtl.patch`), and the revision is
+built by the same stage scripts with its own settings (`flow/lp.tcl`),
+synthesized and laid out at 888.889 ps, and signed off at 1.125 GHz with no
+timing ECO at 54.4 mW (Arcus-DET specification, section Low-power revision).
+Its die, macros, pins, power grid and LEF abstract are release 1.1's, byte
+for byte.
+
+| Power by group at 1.125 GHz, workload, TT | 1.1 ECO (run 34) | Low-power (run 37) |
+|---|---|---|
+| SRAM clock pins, Liberty | 27.29 mW | 5.02 mW |
+| SRAM other pins, outputs and leakage, Liberty | 1.88 mW | 1.73 mW |
+| SRAM array power, specification | 29.00 mW | 29.00 mW |
+| Clock network | 4.16 mW | 3.98 mW |
+| Registers | 11.27 mW | 11.19 mW |
+| Logic | 3.69 mW | 3.53 mW |
+| Total, sign-off | 77.29 mW | 54.44 mW |
+
 ![Routed layout of the 1.0 base, run 10; the 1.1 cells are marked in runs/images/13_functional_eco.png](doc/images/arcus_det_routed.png)
 ![Routed layout of the compact derivative, run 18, at the same scale](doc/images/arcus_det_compact_routed.png)
 ![Routed layout of the fast grade, run 25, at the same scale](doc/images/arcus_det_fast_routed.png)
+![Routed layout of the low-power revision, run 36, at the same scale](doc/images/arcus_det_lp_routed.png)
 
 ## Targets and results
 
@@ -63,39 +89,54 @@ proof, the slot check and the views' read-back on the same layout. The
 timing models row comes from run 31, release 1.3's `make signoff` on commit
 93bfd62, whose record check found the sign-off figures of the 1.1, compact
 and fast levels equal to the rows of runs 14, 20 and 26 that those columns
-come from. Records are in [runs/](runs/README.rst).
+come from. The low-power column comes from run 37, the whole sign-off run of
+run 36's layout on commit 097765a with `--record`, which wrote its rows in
+runs/signoff.csv, with the own checks, the equivalence proof, the slot check,
+the SRAM gate check, the stale-read check and the views' read-back on the same
+layout ([runs/24_low_power.rst](runs/24_low_power.rst)). Records are in
+[runs/](runs/README.rst).
 
-| Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | Compact, 1.125 GHz | Fast, 1.25 GHz | From |
-|---|---|---|---|---|---|---|---|---|
-| Core clock | 925.926 ps, ECO and compact 888.889 ps, fast 800 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +29.3 ps at SS, hold +10.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +24.1 ps at SS, hold +14.0 ps at FF | setup +23.9 ps at SS, hold +12.5 ps at FF | sign-off slack, func and shift |
-| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | sign-off sdc |
-| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.86%, VSS 0.89% | VDD 0.93%, VSS 0.86% | sign-off ir |
-| Power, workload | reported | 75.3 mW | 77.2 mW | 75.3 mW | 77.3 mW | 77.1 mW | 82.4 mW | sign-off power |
-| Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 238.1 ps core_clk, 214.0 ps lite_clk | 241.1 ps core_clk, 203.6 ps lite_clk | own check |
-| Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 37.2 ps core_clk, 1.3 ps lite_clk | 35.5 ps core_clk, 2.6 ps lite_clk | own check |
-| SLVT share | at most 35% of cells | 8.0% | 8.7% (504 cells swapped) | 7.9% | 8.7% (the same 504 cells swapped) | 7.3% | 8.2% | own check |
-| Utilization and outline | 53%, 3:2; compact 65% or more; fast 52% to 55% in the 1.x core | 53.28%, core 268.92 x 179.28 um | same | 53.33%, same outline | same | 66.98%, core 239.76 x 159.84 um | 53.59%, release 1.1's outline | own check |
-| Die area | 49,660 to 50,170 um2; compact at most 42,000 um2 | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 | 50,167 um2 | 50,167 um2 | 40,068 um2 (244.08 x 164.16 um) | 50,167 um2 (273.24 x 183.60 um) | sign-off goals |
-| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | same | same | same | no signal above M7, supply pins on M9 | no signal above M7, supply pins on M9 | own check |
-| Instances | about 50,000 | 50,947 (50,936 cells, 11 macros) | 50,947 | 51,125 (51,114 cells, 11 macros) | 51,125 | 51,300 (51,289 cells, 11 macros) | 52,593 (52,582 cells, 11 macros) | own check |
-| ECO disturbance | 1.1 base: added and moved at most 504; ECO: at most 3% of its base | | 0 added, 0 moved, 504 resized | 178 added, 0 moved, 0 resized, 0 removed | 0 added, 0 moved, 504 resized; against 1.0: 178 added, 504 resized | no ECO | no ECO | own check and sign-off frozen |
-| Cells (synthesis) | at most 100,000 | 44,960 | same netlist | 44,859 | same netlist | 45,871 | 46,818 | sign-off size |
-| MAC use, workload | at least 85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | bench, FIGURE mac_util_pct |
-| Cycles a box, full store | at most 138 | 138 | 138 | 138 | 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | 99.39% and 98.65% | same RTL and bench | 99.39% and 98.65% | 99.39% and 98.65% | sign-off coverage |
-| Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of 30 (90%), 19 of 20 (95%) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | sign-off drc |
-| LVS | clean | pass | pass | pass | pass | pass | pass | sign-off lvs |
-| Equivalence | netlist equal to the RTL | proved | proved against the base | proved against the patched RTL | proved against the 1.1 base | final netlist proved against the patched RTL | final netlist proved against the patched RTL | own proof and sign-off equiv, rtl |
-| Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | 17 chains shift | 17 chains shift | own scan shift simulation |
-| Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | none unknown, `OVERFLOW_COUNT` reads 0 | none unknown, `OVERFLOW_COUNT` reads 0 | own four-state run, RTL and netlist |
-| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | setup -0.251 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.095 ps, func and shift | own read-back |
-| Timing models | each corner's model against flat timing: clock-to-output within 1 ps, shortest period within 1% | not run | not run | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.92 ps at SS, +0.79 at TT, +0.75 at FF; periods +0.38 ps at TT and FF, +6.41 ps (0.75%) at SS | clock-to-output +0.92 ps at SS, +0.69 at TT, +0.48 at FF; periods +0.48 ps at most | own read-back, run 31 |
-| Slot | fast: release 1.1's outline, pins, macros, grid and LEF | | | | | | equal, LEF byte-identical | own slot check |
+| Target | Limit | 1.0 base, 1.08 GHz | 1.0 ECO, 1.125 GHz | 1.1 base, 1.08 GHz | 1.1 ECO, 1.125 GHz | Compact, 1.125 GHz | Fast, 1.25 GHz | Low-power, 1.125 GHz | From |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock | 925.926 ps, ECO, compact and low-power 888.889 ps, fast 800 ps | setup +29.6 ps at SS, hold +12.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +29.3 ps at SS, hold +10.6 ps at FF | setup +17.3 ps, hold +9.1 ps | setup +24.1 ps at SS, hold +14.0 ps at FF | setup +23.9 ps at SS, hold +12.5 ps at FF | setup +30.4 ps at SS, hold +12.9 ps at FF | sign-off slack, func and shift |
+| Port budgets, uncertainty, derates | specification's | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | all 21 items pass | sign-off sdc |
+| Static IR drop | 3% per rail | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.84%, VSS 0.77% | VDD 0.86%, VSS 0.80% | VDD 0.86%, VSS 0.89% | VDD 0.93%, VSS 0.86% | VDD 0.46%, VSS 0.48% | sign-off ir |
+| Power, workload | reported; low-power at most 68 mW | 75.3 mW | 77.2 mW | 75.3 mW | 77.3 mW | 77.1 mW | 82.4 mW | 54.4 mW | sign-off power |
+| Clock insertion, every sink | 350 ps at SS | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 235.0 ps core_clk, 203.7 ps lite_clk | same trees | 238.1 ps core_clk, 214.0 ps lite_clk | 241.1 ps core_clk, 203.6 ps lite_clk | 238.7 ps core_clk, 215.3 ps lite_clk | own check |
+| Clock skew, every sink | 80 ps at SS | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 39.8 ps core_clk, 4.4 ps lite_clk | same trees | 37.2 ps core_clk, 1.3 ps lite_clk | 35.5 ps core_clk, 2.6 ps lite_clk | 31.0 ps core_clk, 2.6 ps lite_clk | own check |
+| SLVT share | at most 35% of cells | 8.0% | 8.7% (504 cells swapped) | 7.9% | 8.7% (the same 504 cells swapped) | 7.3% | 8.2% | 7.0% | own check |
+| Utilization and outline | 53%, 3:2; compact 65% or more; fast 52% to 55% and low-power 51% to 55% in the 1.x core | 53.28%, core 268.92 x 179.28 um | same | 53.33%, same outline | same | 66.98%, core 239.76 x 159.84 um | 53.59%, release 1.1's outline | 53.21%, release 1.1's outline | own check |
+| Die area | 49,660 to 50,170 um2; compact at most 42,000 um2 | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 | 50,167 um2 | 50,167 um2 | 40,068 um2 (244.08 x 164.16 um) | 50,167 um2 (273.24 x 183.60 um) | 50,167 um2 (273.24 x 183.60 um) | sign-off goals |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply pins on M9 | same | same | same | no signal above M7, supply pins on M9 | no signal above M7, supply pins on M9 | no signal above M7, supply pins on M9 | own check |
+| Instances | about 50,000 | 50,947 (50,936 cells, 11 macros) | 50,947 | 51,125 (51,114 cells, 11 macros) | 51,125 | 51,300 (51,289 cells, 11 macros) | 52,593 (52,582 cells, 11 macros) | 51,093 (51,082 cells, 11 macros) | own check |
+| ECO disturbance | 1.1 base: added and moved at most 504; ECO: at most 3% of its base | | 0 added, 0 moved, 504 resized | 178 added, 0 moved, 0 resized, 0 removed | 0 added, 0 moved, 504 resized; against 1.0: 178 added, 504 resized | no ECO | no ECO | no ECO | own check and sign-off frozen |
+| Cells (synthesis) | at most 100,000 | 44,960 | same netlist | 44,859 | same netlist | 45,871 | 46,818 | 45,232 | sign-off size |
+| MAC use, workload | at least 85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | 98.85% | bench, FIGURE mac_util_pct |
+| Cycles a box, full store | at most 138 | 138 | 138 | 138 | 138 | 138 | 138 | 138 | bench, FIGURE nms_box_cycles |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | same RTL and bench | 99.39% and 98.65% | same RTL and bench | 99.39% and 98.65% | 99.39% and 98.65% | 99.39% and 98.65% | sign-off coverage |
+| Mutants | at least 85% of the 30 drawn over all modules caught, and 70% of the 20 drawn in control logic | 27 of 30 (90%), 19 of 20 (95%) | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
+| DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | pass | sign-off drc |
+| LVS | clean | pass | pass | pass | pass | pass | pass | pass | sign-off lvs |
+| Equivalence | netlist equal to the RTL | proved | proved against the base | proved against the patched RTL | proved against the 1.1 base | final netlist proved against the patched RTL | final netlist proved against the patched RTL | final netlist proved against the patched RTL | own proof and sign-off equiv, rtl |
+| Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | 17 chains shift | 17 chains shift | 17 chains shift | own scan shift simulation |
+| Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | none unknown, `OVERFLOW_COUNT` reads 0 | none unknown, `OVERFLOW_COUNT` reads 0 | none unknown, `OVERFLOW_COUNT` reads 0 | own four-state run, RTL and netlist |
+| Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | setup -0.251 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.095 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | own read-back |
+| Timing models | each corner's model against flat timing: clock-to-output within 1 ps, shortest period within 1% | not run | not run | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.92 ps at SS, +0.79 at TT, +0.75 at FF; periods +0.38 ps at TT and FF, +6.41 ps (0.75%) at SS | clock-to-output +0.92 ps at SS, +0.69 at TT, +0.48 at FF; periods +0.48 ps at most | clock-to-output +0.84 ps at SS, +0.67 at TT, +0.53 at FF; periods +0.50 ps at most | own read-back, run 31 |
+| Slot | fast and low-power: release 1.1's outline, pins, macros, grid and LEF | | | | | | equal, LEF byte-identical | equal, LEF byte-identical | own slot check |
 
 ## Status
 
-All six levels are signed off. **Release 1.3 is commit 93bfd62.** On a
+All seven levels are signed off. The low-power revision gave SIGNOFF PASS
+in run 37 at 54.4 mW against its goal of 68 mW, with setup +30.4 ps at SS
+and hold +12.9 ps at FF, and its own checks, the slot check, the SRAM gate
+check, the stale-read check, the equivalence proof and the views' read-back
+passed on the same layout. Its section was reviewed after the trials that
+stopped at global routing (runs 32, 33 and 35) and before its first detailed
+route (design review, rows LP-1 to LP-13). Release 1.4's run, one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout over all five levels,
+had not been made at this commit.
+
+**Release 1.3 is commit 93bfd62.** On a
 clean clone of it with `build/` empty, one `make signoff SIGNOFF_FLAGS=--release`
 (run 31) built the 1.1 base, the 1.1 ECO revision, the compact derivative and
 the fast grade with their proofs and views, ran their four whole sign-off
@@ -144,7 +185,12 @@ bad input; the compact derivative's floorplan section and its review
 sign-off ([runs/20_compact_signoff.rst](runs/20_compact_signoff.rst)); the
 fast grade's section, its review (rows FG-1 to FG-15), its slot check, its
 trials and closure ([runs/22_fast_grade.rst](runs/22_fast_grade.rst)) and its
-sign-off.
+sign-off; the power record of release 1.1's ECO revision by group and its
+SRAM enable counts ([runs/23_power_breakdown.rst](runs/23_power_breakdown.rst));
+the low-power revision's patch, section, review, trials, closure and sign-off
+([runs/24_low_power.rst](runs/24_low_power.rst)), with its checks of the SRAM
+gates, of the SRAM clock edges and of late use of read data, each shown
+failing on a bad input.
 
 Open and estimated: the SRAM timing views are typical only, so every figure
 that rests on them (slack through the macros, power, the drop, the timing
@@ -163,7 +209,17 @@ section's review, and the root buffer's and the trunk repeater's places are
 the tree stage's and are not compared with release 1.1's. Release 1.3's run
 (run 31) compared the fast grade's layout with run 30's only: run 25's build
 was lost with the machine it was made on. The README's frame rate scales the
-bench's 32-row band by six; no full frame was simulated.
+bench's 32-row band by six; no full frame was simulated. For the low-power
+revision, scan cannot test the SRAM gates' enables, which a functional
+pattern must cover (review row LP-3); the gates close untimed when
+`test_mode` falls, so the integration notes require the test controls to
+change with the clocks stopped (LP-4); one of its three surviving mutants
+holds a gate's test enable at 1, which the bench cannot see and the SRAM edge
+counts catch; its 1.08 GHz power (53.5 mW) is scaled from the 1.125 GHz
+groups, not run; and the power recovery step saved 0.2% under the flow's
+default activity, since most logic cells are already of the smallest size
+that the flow uses. `make signoff-1.0` has not been run whole since release
+1.0.
 
 ## Using the repository
 
@@ -178,10 +234,17 @@ places the compact derivative, runs its floorplan check with its bad inputs
 and sign-off's early checks on its placed layout. After the base's placement
 it places the fast grade, runs the floorplan check, compares its outline,
 pins, macros and grid with the base's placed layout and shows that comparison
-failing on four bad inputs, and runs sign-off's early checks on it. CI leaves
-out the derivative's and the fast grade's equivalence proofs, which `make
-compact-equivalence` and `make fast-equivalence` run on their final
-netlists, and the slot check's abstract cases, which need routed layouts.
+failing on four bad inputs, and runs sign-off's early checks on it. It
+places the low-power revision the same way, with its slot comparison,
+sign-off's early checks and the SRAM gate check on the placed layout, counts
+its SRAM clock edges in the workload, and runs the stale-read check and its
+bad input. CI leaves out the derivative's, the fast grade's and the
+low-power revision's equivalence proofs, which `make compact-equivalence`,
+`make fast-equivalence` and `make lp-equivalence` run on their final
+netlists, the low-power revision's bench, coverage and mutants, which its
+sign-off run makes, the power scripts' bad inputs (`tests/power/run.sh`,
+which need a sign-off power run), and the slot check's abstract cases, which
+need routed layouts.
 
 | Command | What it does |
 |---|---|
@@ -206,9 +269,17 @@ netlists, and the slot check's abstract cases, which need routed layouts.
 | `make fast-check-floorplan`, `make fast-early` | The fast grade's floorplan check and placed slot comparison, and sign-off's early checks on its placed layout |
 | `make fast-equivalence`, `make fast-checks`, `make fast-views` | Equivalence of its final netlist with release 1.1's RTL, its own checks, and its views in `build/fast/views/` |
 | `make fast-slot-check` | The fast grade's routed layout and LEF against release 1.1's, and the check on bad inputs |
+| `make lp-place`, `make lp-final` | The low-power revision's stages on release 1.1's sources with `eco/lp/rtl.patch`, in `build/lp/` |
+| `make lp-check-floorplan`, `make lp-early` | Its floorplan check and placed slot comparison, and sign-off's early checks on its placed layout |
+| `make lp-equivalence`, `make lp-checks`, `make lp-views`, `make lp-slot-check` | Equivalence of its final netlist with the patched RTL, its own checks, its views in `build/lp/views/`, and its slot against release 1.1's |
+| `make lp-macro-gates` | Every SRAM of the low-power revision behind a clock gate of its own (`LP_GATES_STAGE=place` for the placed layout) |
+| `make r11-macro-activity`, `make lp-macro-activity` | Each SRAM's enabled cycles and clock edges in the workload on the RTL; for the low-power revision no edge without an access |
+| `make lp-stale-read-check` | The bench's tests on the low-power revision with release 1.1's unknown read data after every idle SRAM edge |
+| `make power-groups POWER_LEVEL=... POWER_SIGNOFF_DIR=... POWER_DIR=...` | Sign-off's power of a level by group, from its power folder |
+| `GLOBAL_ROUTE_ONLY=1 make lp-route` | A trial that stops after global routing and writes its database |
 | `make compare-builds COMPARE_REF=DIR` | The released levels' layouts and views against another build of them in `DIR` |
 | `make fast-pins` | Writes `flow/fast_pins.tcl` anew from release 1.1's routed layout |
-| `make signoff` | Both 1.1 revisions, the compact derivative and the fast grade to GDS with their proofs and views, the four whole sign-off runs, at most three at a time (`SIGNOFF_PARALLEL`), the own checks, the slot check and the views' read-back (about 4 hours) |
+| `make signoff` | Both 1.1 revisions, the compact derivative, the fast grade and the low-power revision to GDS with their proofs and views, the five whole sign-off runs, at most three at a time (`SIGNOFF_PARALLEL`), the own checks, the slot checks and the views' read-back (about 3 hours) |
 | `make signoff-1.0` | The same for the 1.0 revisions |
 
 `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars to
