@@ -1543,8 +1543,9 @@ abstract against release 1.1's, built in the same run. It fails on any
 difference, a missing file or section, or a line that it cannot read, and
 its test on bad inputs runs after it. CI runs the same comparison on the
 revision's placed layout against the base's placed layout. Runs 32, 33 and 35
-stopped after global routing, so the routed comparison has not been made
-yet.
+stopped after global routing. On run 36's routed layout the check found the
+outline, the 260 pins, the 11 macros and the grid equal to release 1.1's and
+the abstract byte-identical.
 
 The change
 ~~~~~~~~~~
@@ -1940,7 +1941,9 @@ with hold buffers at the macro inputs.
      - -22.3 mW, 13.0 mW under the budget of 68 mW
 
 At 1.08 GHz the dynamic part scales with the clock, and the array power and
-leakage do not, which gives about 54.0 mW.
+leakage do not, which gives about 54.0 mW. Sign-off's run on the routed
+revision (run 37) read 54.44 mW, with 5.02 mW at the SRAM clock pins, as the
+run record of the revision gives by group.
 
 The revision is therefore expected at about 55 mW with the gates alone, and
 the budget does not need the next means. The report points to two, with
