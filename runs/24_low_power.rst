@@ -209,6 +209,57 @@ to flat timing (clock-to-output within 0.843 ps, periods within 0.495 ps).
 1.1's unknown read data bound to every SRAM, and ``make lp-equivalence``
 proved the final netlist equal to the patched RTL.
 
+Release 1.4 (run 38)
+--------------------
+
+On a clean clone of commit 9a3609a with ``build/`` empty and the lock's
+reference copy beside it, ``make signoff SIGNOFF_FLAGS=--release`` built the
+five levels, ran their sign-off runs three at a time, then the own checks,
+the slot checks of the fast grade and the low-power revision, the SRAM gate,
+count and stale-read checks and every views' read-back. It ran uninterrupted
+in 149 minutes (30 of them building, before the first sign-off run started)
+and ended with exit code 0::
+
+    SIGNOFF PASS arcus_det_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_eco_r11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each record check found the level's figures equal to its rows (runs 14, 20,
+26 and 37). ``make compare-builds`` against a build of release 1.3's commit
+93bfd62, made on this machine with the same make targets, found the four
+released levels' 63 files (DEF, GDS, LEF, Liberty, netlists, SDC and SPEF)
+equal, the GDS and SPEF but for their writers' dates, so the tree stage's
+and the route stage's changes for the low-power revision changed nothing in
+them::
+
+    compare_builds: 63 files compared, 0 failures
+    compare_builds: RESULT PASS
+
+The low-power revision's final DEF, GDS and views (15 files) equal run 36's.
+The run used at most 36 GB, with three sign-off runs under way.
+
+Release 1.0's whole sign-off (run 39)
+-------------------------------------
+
+``make signoff-1.0`` had not been run whole since release 1.0. On a clean
+clone of the release commit 9a3609a, ``make final picture-final eco views
+views-insertion eco-views`` built the 1.0 revisions first, while run 38's
+last sign-off runs were under way, and ``make signoff-1.0`` then found them
+up to date, ran both sign-off runs side by side and the own checks::
+
+    SIGNOFF PASS arcus_det: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arcus_det_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both record checks found the figures equal to runs 10 and 12 (the ECO
+revision at 77.214 mW, +17.3 ps of setup and +9.1 ps of hold).
+The own checks, the base's scan shift and four-state reset, and both
+revisions' views' read-back passed, the timing models' comparison with flat
+timing among them (clock-to-output within 0.876 ps at SS, 0.745 ps at TT and
+0.538 ps at FF, shortest periods within 0.722 ps). The run took 52 minutes
+after the builds and ended with exit code 0.
+
 Not checked
 -----------
 

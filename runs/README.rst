@@ -315,6 +315,22 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.21%
+   * - `38 <24_low_power.rst>`_, release 1.4, five levels, sign-off
+     - final, GDS
+     - 30.4 (low-power)
+     - 0
+     - 12.9 (low-power)
+     - 0
+     - 0
+     - 53.21% (low-power)
+   * - `39 <24_low_power.rst>`_, release 1.0's whole sign-off again
+     - final, GDS
+     - 17.3 (1.0 ECO)
+     - 0
+     - 9.1 (1.0 ECO)
+     - 0
+     - 0
+     - 53.28%
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
@@ -417,3 +433,12 @@ release 1.1's ECO revision, rebuilt on this machine, and its breakdown by
 group (`23 <23_power_breakdown.rst>`__), the reason for the revision's gates.
 Run 37 is the whole sign-off run of run 36's layout with ``--record``, which
 wrote the level's rows in ``signoff.csv``.
+
+Run 38 is release 1.4: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 9a3609a with ``build/`` empty ran uninterrupted in 149
+minutes, ended with exit code 0, and every level gave SIGNOFF PASS with the
+release bars, the lock and the record. ``make compare-builds`` found the
+four released levels' 63 files identical to a build of release 1.3's commit
+93bfd62. Run 39 is ``make signoff-1.0`` on the same commit, the first whole
+sign-off of the 1.0 revisions since release 1.0 (`24 <24_low_power.rst>`__,
+sections Release 1.4 and Release 1.0's whole sign-off).

@@ -121,51 +121,44 @@ layout ([runs/24_low_power.rst](runs/24_low_power.rst)). Records are in
 | Scan chains | 16 core and 1 lite, full scan | 17 chains shift | same chains | 17 chains shift, 37 new flops in chains 11, 13 and 14 | same chains | 17 chains shift | 17 chains shift | 17 chains shift | own scan shift simulation |
 | Reset | no unknown control output | none unknown | same netlist | none unknown, `OVERFLOW_COUNT` reads 0 | same logic | none unknown, `OVERFLOW_COUNT` reads 0 | none unknown, `OVERFLOW_COUNT` reads 0 | none unknown, `OVERFLOW_COUNT` reads 0 | own four-state run, RTL and netlist |
 | Hand-off views | slack read back within 1 ps of sign-off | setup +0.000 ps, hold +0.262 ps | setup +0.000 ps, hold +0.000 ps | setup +0.000 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | setup -0.251 ps, hold +0.000 ps, func and shift | setup +0.000 ps, hold +0.095 ps, func and shift | setup +0.000 ps, hold +0.000 ps, func and shift | own read-back |
-| Timing models | each corner's model against flat timing: clock-to-output within 1 ps, shortest period within 1% | not run | not run | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.92 ps at SS, +0.79 at TT, +0.75 at FF; periods +0.38 ps at TT and FF, +6.41 ps (0.75%) at SS | clock-to-output +0.92 ps at SS, +0.69 at TT, +0.48 at FF; periods +0.48 ps at most | clock-to-output +0.84 ps at SS, +0.67 at TT, +0.53 at FF; periods +0.50 ps at most | own read-back, run 31 |
+| Timing models | each corner's model against flat timing: clock-to-output within 1 ps, shortest period within 1% | clock-to-output +0.88 ps at SS, +0.75 at TT, +0.54 at FF; periods +0.72 ps at most (run 39) | the same (run 39) | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.89 ps at SS, +0.74 at TT, +0.54 at FF; periods +0.74 ps at most | clock-to-output +0.92 ps at SS, +0.79 at TT, +0.75 at FF; periods +0.38 ps at TT and FF, +6.41 ps (0.75%) at SS | clock-to-output +0.92 ps at SS, +0.69 at TT, +0.48 at FF; periods +0.48 ps at most | clock-to-output +0.84 ps at SS, +0.67 at TT, +0.53 at FF; periods +0.50 ps at most | own read-back, run 31; low-power run 36 |
 | Slot | fast and low-power: release 1.1's outline, pins, macros, grid and LEF | | | | | | equal, LEF byte-identical | equal, LEF byte-identical | own slot check |
 
 ## Status
 
-All seven levels are signed off. The low-power revision gave SIGNOFF PASS
-in run 37 at 54.4 mW against its goal of 68 mW, with setup +30.4 ps at SS
-and hold +12.9 ps at FF, and its own checks, the slot check, the SRAM gate
-check, the stale-read check, the equivalence proof and the views' read-back
-passed on the same layout. Its section was reviewed after the trials that
-stopped at global routing (runs 32, 33 and 35) and before its first detailed
-route (design review, rows LP-1 to LP-13). Release 1.4's run, one `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout over all five levels,
-had not been made at this commit.
+All seven levels are signed off. **Release 1.4 is commit 9a3609a.** On a
+clean clone of it with `build/` empty and the lock's reference copy beside
+it, one `make signoff SIGNOFF_FLAGS=--release` (run 38) built the 1.1 base,
+the 1.1 ECO revision, the compact derivative, the fast grade and the
+low-power revision with their proofs and views, ran their five whole
+sign-off runs three at a time, then every own check, both slot checks, the
+SRAM gate and stale-read checks and the views' read-back, uninterrupted, in
+149 minutes, and ended with exit code 0. All five gave SIGNOFF PASS with the
+release bars, the lock and the record: `arcus_det_r11` and
+`arcus_det_eco_r11` with 30 checks each, `arcus_det_compact`,
+`arcus_det_fast` and `arcus_det_lp` with 29. Their figures equal the rows of
+runs 14, 20, 26 and 37 through sign-off's record check, and `make
+compare-builds` found the four released levels' layouts and views (63 files)
+identical to a build of release 1.3's commit 93bfd62 made on the same
+machine, but for the dates in the GDS and SPEF headers. The low-power
+revision's layout and views equal run 36's. It gave SIGNOFF PASS at 54.4 mW
+against its goal of 68 mW, with setup +30.4 ps at SS and hold +12.9 ps at FF
+(run 37). Its section was reviewed after the trials that stopped at global
+routing (runs 32, 33 and 35) and before its first detailed route (design
+review, rows LP-1 to LP-13). The commits after 9a3609a change only
+documents.
 
-**Release 1.3 is commit 93bfd62.** On a
-clean clone of it with `build/` empty, one `make signoff SIGNOFF_FLAGS=--release`
-(run 31) built the 1.1 base, the 1.1 ECO revision, the compact derivative and
-the fast grade with their proofs and views, ran their four whole sign-off
-runs three at a time, then every own check, the slot check and the views'
-read-back, uninterrupted, in 119 minutes, and ended with exit code 0. All
-four gave SIGNOFF PASS with the release bars, the lock and the record:
-`arcus_det_r11` and `arcus_det_eco_r11` with 30 checks each,
-`arcus_det_compact` and `arcus_det_fast` with 29. Every own check, the slot
-check and every views' read-back passed, the timing models' comparison with
-flat timing among them (clock-to-output within 0.92 ps at every corner of
-the four levels; shortest periods within 0.74 ps, but for the compact
-derivative's SS model, whose `core_clk` period is 6.41 ps or 0.75% longer,
-see doc/integration.rst). The four levels' figures equal runs 14, 21 and 26,
-and `make compare-builds` found the three released levels' layouts and views
-identical to a build of release 1.2's commit made on the same machine
-(runs/22_fast_grade.rst, section Release 1.3 again). Release 1.3 was first
-named at commit b51bf97 (run 27), whose `make signoff` did not run to its end
-as one command. Of the three attempts between, run 28 lost a sign-off run to
-the kernel for want of memory, run 29 ended with its machine, and run 30
-passed throughout but compared no lock, since the reference copy of the
-locked files was not in place beside its clone. After 93bfd62, commit
-74152a8 made the build comparison name the files of a folder that it leaves
-out (logs, pictures); the other commits change only documents.
-Release 1.2 is commit 61fc2f9 (run 21), release 1.1 commit 1f40445 (run 14)
-and release 1.0 commit 4a652bf (runs 10 and 12). `make signoff-1.0` builds the
-1.0 revisions and runs their sign-off; its whole sign-off was not run again
-after release 1.0. CI (`.ci/run` on a clean clone, empty HOME) passed on
-commit 636947c, after the last change outside the documents, in 9.3 minutes
-on an idle machine. signoff/pending is empty.
+Release 1.3 is commit 93bfd62 (run 31, four levels in 119 minutes,
+[runs/22_fast_grade.rst](runs/22_fast_grade.rst), section Release 1.3
+again). Release 1.2 is commit 61fc2f9 (run 21), release 1.1 commit 1f40445 (run 14)
+and release 1.0 commit 4a652bf (runs 10 and 12). `make signoff-1.0`, which
+builds the 1.0 revisions and runs their sign-off, ran whole on the release
+commit 9a3609a for the first time since release 1.0 (run 39): both 1.0
+revisions gave SIGNOFF PASS with the lock and the record, and their own
+checks and views' read-back passed. CI (`.ci/run` on a clean clone, empty
+HOME) passed on commit 7fc6958 in 12.4 minutes, beside the first half hour
+of run 38; the commits from there to 9a3609a change only documents and
+tools/README.rst. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
@@ -218,8 +211,7 @@ holds a gate's test enable at 1, which the bench cannot see and the SRAM edge
 counts catch; its 1.08 GHz power (53.5 mW) is scaled from the 1.125 GHz
 groups, not run; and the power recovery step saved 0.2% under the flow's
 default activity, since most logic cells are already of the smallest size
-that the flow uses. `make signoff-1.0` has not been run whole since release
-1.0.
+that the flow uses.
 
 ## Using the repository
 
