@@ -287,10 +287,11 @@ The patch puts a clock gate (the clock-gate wrapper, one ICG cell) inside
 the SRAM wrapper, in front of the macro. The macro's own ``ce`` opens it, and
 the test enable (``scan_en`` or ``test_mode``) holds it open in test mode. The
 four units that hold SRAMs pass the test enable down to the wrapper. The
-reason is in the power record (``runs/23_power_breakdown.rst``): each SRAM's
-Liberty view charges its clock-pin energy on every edge whether or not the
-macro is enabled, and on the workload the weight banks are enabled in 0 to
-69% of the cycles, the row buffers in about 20% and the table in 0.23%.
+reason is in the run record Power of release 1.1's ECO revision by group
+(run 34): each SRAM's Liberty view charges its clock-pin energy on every
+edge whether or not the macro is enabled, 27.3 of release 1.1's 77.3 mW,
+and on the workload the weight banks are enabled in 0 to 69% of the cycles,
+the row buffers in about 20% and the table in 0.23%.
 
 Unlike revision 1.1, the low-power revision is not an ECO on a routed
 layout. It is built by the whole flow from its patched sources with its own
