@@ -36,12 +36,11 @@ $(LP_ACTIVITY): ACTIVITY_FLAGS := --gated
 ACTIVITY_CASES ?= $(ACTIVITY_SRC)/tests/cases
 
 # Bench file list: the design's RTL, the bench's cell and macro models, the counter, then the bench
-$(R11_ACTIVITY) $(LP_ACTIVITY): scripts/macro_activity.sv scripts/macro_activity.py
+$(R11_ACTIVITY) $(LP_ACTIVITY): scripts/macro_activity.sv scripts/macro_activity.py scripts/bench_files.py
 	@mkdir -p $(@D)
 	@echo "macro_activity: $(ACTIVITY_DESIGN), workload at $(POWER_PERIOD_NS) ns"
-	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  print("\n".join(design["files"] + sys.argv[2:] + design["bench"]["files"]))' \
-	  $(ACTIVITY_DESIGN) $(sort $(wildcard $(ACTIVITY_SRC)/tb/models/*.sv)) scripts/macro_activity.sv > $(@D)/activity.f
+	@python3 scripts/bench_files.py --prefix macro_activity $(ACTIVITY_DESIGN) \
+	  $(sort $(wildcard $(ACTIVITY_SRC)/tb/models/*.sv)) scripts/macro_activity.sv > $(@D)/activity.f
 	@$(call SIM_RUN,$(@D)/activity.f,arcus_det_tb,$(ACTIVITY_DEFINES) +test=workload +cases=$(ACTIVITY_CASES) \
 	  +period_ns=$(POWER_PERIOD_NS)) > $(@D)/activity.log 2>&1; \
 	python3 scripts/macro_activity.py --status $$? $(ACTIVITY_FLAGS) $(@D)/activity.log $@ $(MACRO_INSTANCES)

@@ -15,18 +15,11 @@ STALE_READ_TESTS ?=
 # Bench file list: the design's RTL, the bench's cell and macro models, the check, then the bench. A copy of the
 # sources in STALE_READ_SRC takes the place of the revision's own.
 lp-stale-read-check: SHELL := /bin/bash
-lp-stale-read-check: $(LP_DESIGN) $(STALE_READ_MODULE)
+lp-stale-read-check: $(LP_DESIGN) $(STALE_READ_MODULE) scripts/bench_files.py
 	@mkdir -p $(STALE_READ_DIR)
 	@echo "stale_read: sources $(STALE_READ_SRC), cases $(STALE_READ_CASES), check $(or $(STALE_READ_MODULE),none)"
-	@python3 -c 'import json, os, sys; \
-	  design, old, new = json.load(open(sys.argv[1])), sys.argv[2] + "/", sys.argv[3] + "/"; \
-	  move = lambda path: new + path[len(old):] if path.startswith(old) else path; \
-	  files = [move(f) for f in design["files"]] + sys.argv[4:] + [move(f) for f in design["bench"]["files"]]; \
-	  missing = [f for f in files if not os.path.isfile(f)]; \
-	  missing and sys.exit("stale_read: FAIL missing files: " + " ".join(missing)); \
-	  print("\n".join(files))' \
-	  $(LP_DESIGN) $(LP_SRC) $(STALE_READ_SRC) $(sort $(wildcard $(STALE_READ_SRC)/tb/models/*.sv)) \
-	  $(STALE_READ_MODULE) > $(STALE_READ_DIR)/bench.f
+	@python3 scripts/bench_files.py --prefix stale_read --source-root $(LP_SRC) --copy-root $(STALE_READ_SRC) $(LP_DESIGN) \
+	  $(sort $(wildcard $(STALE_READ_SRC)/tb/models/*.sv)) $(STALE_READ_MODULE) > $(STALE_READ_DIR)/bench.f
 	@if ! ls $(STALE_READ_SRC)/tb/models/*.sv > /dev/null 2>&1; then \
 	  echo "stale_read: FAIL no macro models in $(STALE_READ_SRC)/tb/models"; exit 1; fi
 	@if [ ! -d $(STALE_READ_CASES) ]; then echo "stale_read: FAIL no cases folder $(STALE_READ_CASES)"; exit 1; fi
