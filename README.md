@@ -145,8 +145,11 @@ revision's layout and views equal run 36's. It gave SIGNOFF PASS at 54.4 mW
 against its goal of 68 mW, with setup +30.4 ps at SS and hold +12.9 ps at FF
 (run 37). Its section was reviewed after the trials that stopped at global
 routing (runs 32, 33 and 35) and before its first detailed route (design
-review, rows LP-1 to LP-13). The commits after 9a3609a change only
-documents.
+review, rows LP-1 to LP-13). After 9a3609a, commit 535885f put the bench
+file list of the SRAM counts and the stale-read check into one script, which
+now also fails on a missing file; the counts, the check and their bad-input
+tests give the same results, and no layout or sign-off input changed. The
+other commits after 9a3609a change only documents.
 
 Release 1.3 is commit 93bfd62 (run 31, four levels in 119 minutes,
 [runs/22_fast_grade.rst](runs/22_fast_grade.rst), section Release 1.3
@@ -156,9 +159,8 @@ builds the 1.0 revisions and runs their sign-off, ran whole on the release
 commit 9a3609a for the first time since release 1.0 (run 39): both 1.0
 revisions gave SIGNOFF PASS with the lock and the record, and their own
 checks and views' read-back passed. CI (`.ci/run` on a clean clone, empty
-HOME) passed on commit 7fc6958 in 12.4 minutes, beside the first half hour
-of run 38; the commits from there to 9a3609a change only documents and
-tools/README.rst. signoff/pending is empty.
+HOME) passed on commit 535885f, the last change outside the documents, in
+11.1 minutes on an idle machine. signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
