@@ -252,20 +252,22 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer on
-its own clock, and both clocks must run while their reset is low. You can
-release the two resets in either order, but the block accepts no AXI4-Lite
-transfer until both have ended and takes no pixel until ``rst_n`` has ended.
-A reset has ended at the later of its pin's release and the third rising
-edge of its clock after the pin fell.
+its own clock, and both clocks must run while their reset is low. Each pin
+must be held low over at least three rising edges of its own clock, and an
+AXI4-Lite master that shares ``lite_rst_n`` may then start on the first
+``lite_clk`` edge after it rises (Arcus-DET interface, section Clocks and
+resets, gives the limit and its reason). You can release the two resets in
+either order. The block answers AXI4-Lite transfers normally once both have
+ended and takes pixels once ``rst_n`` has ended.
 
 A core reset alone clears the engine, its queues and the output FIFO, and
 drops the frame in progress without a trailer. Because ``det_tvalid`` falls
 in the reset, the detection receiver must share ``rst_n``. An AXI4-Lite
-transfer that was already accepted ends with SLVERR. A lite reset alone
-drops the AXI4-Lite transfer in flight without a response and leaves the
-engine, its frame and its registers as they were. SRAM contents survive both
-resets. Arcus-DET interface, section Clocks and resets, gives the exact
-cycles.
+transfer that the core reset finds in flight ends with SLVERR. A lite reset
+alone drops the AXI4-Lite transfer in flight without a response and leaves
+the engine and its frame as they were. A write cut by either reset may still
+have taken effect. SRAM contents survive both resets. Arcus-DET interface,
+section Clocks and resets, gives the exact edges.
 
 In test, ``test_mode`` high bypasses the reset synchronizers so that the
 scan chains control every flip-flop, and ``scan_en`` selects shift. Both must

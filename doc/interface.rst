@@ -132,9 +132,14 @@ Each reset is asserted asynchronously and released synchronously. Inside,
 the synchronizer output passes through two more flip-flops of the same clock
 before it reaches any logic or the other domain, so that every flip-flop sees
 the assertion on a clock edge. ``clk`` and ``lite_clk`` must keep running
-while their resets are low. A reset pulse of any length is stretched to at
-least two internal cycles, and the clock gates are open during reset, so
-every flip-flop is cleared. The low-power revision's SRAM clock gates clock
+while their resets are low. Hold ``rst_n`` and ``lite_rst_n`` low over at
+least three rising edges of their own clock, so that a detection receiver or
+AXI4-Lite master that shares the pin is still in reset when the block's
+outputs fall. A master may then start on the first ``lite_clk`` edge after
+``lite_rst_n`` rises. A shorter pulse still clears the block, but a master or
+receiver that shares the pin can leave reset first, and the slave can then
+take a transfer that it never answers. The clock gates are open during reset,
+so every flip-flop is cleared. The low-power revision's SRAM clock gates clock
 no flip-flop and follow their SRAM's chip enable, so they stay closed during
 reset. Scan capture may write the SRAMs, so after a test the tables and
 weights must be loaded again. In the low-power revision ``scan_en`` and
@@ -150,41 +155,49 @@ weights must be loaded again. In the low-power revision ``scan_en`` and
      - Clears the engine, its registers, the row buffer and candidate store
        state, the queues and the output FIFO. ``pix_tready`` and ``det_tvalid``
        are low from the third rising ``clk`` edge after ``rst_n`` falls, and
-       stay low until the reset ends. A frame cut by the reset has no trailer,
+       stay low until the reset ends. A beat taken up to that edge belongs to
+       the frame that the reset cuts. A frame cut by the reset has no trailer,
        so the detection receiver must share ``rst_n``. An AXI4-Lite transfer
-       whose address (and, for a write, data) was accepted before the core
-       reset completes with SLVERR, unless its OKAY response was already
-       offered by the third rising ``clk`` edge after ``rst_n`` fell. The slave then holds ``axil_awready``,
-       ``axil_wready`` and ``axil_arready`` low until the core reset has
-       ended. SRAM contents (weights, tables) are not cleared
+       accepted before the core reset has ended, or up to the fourth rising
+       ``clk`` edge after ``rst_n`` falls, completes with SLVERR (read data 0),
+       unless its OKAY response was already offered by the third rising
+       ``clk`` edge after ``rst_n`` fell. A table or weight write that a core
+       reset answers with SLVERR may still have been written. After the fourth
+       edge the slave holds ``axil_awready``, ``axil_wready`` and
+       ``axil_arready`` low until the core reset has ended. SRAM contents
+       (weights, tables) are not cleared
    * - ``lite_rst_n`` low
      - Clears the AXI4-Lite slave. A transfer in flight is dropped with no
        response: ``axil_bvalid`` and ``axil_rvalid`` are low from the third
-       rising ``lite_clk`` edge after ``lite_rst_n`` falls. The core side of the request and response is cleared over
+       rising ``lite_clk`` edge after ``lite_rst_n`` falls. A write that the
+       master is offering or has in flight when ``lite_rst_n`` falls may still
+       take effect. The core side of the request and response is cleared over
        the timed path between the clocks, and the ready outputs stay low until
        that is done. The engine finishes its frame with the configuration it
-       has. Core registers keep their values
+       has. Core registers keep their values, but for such a write
    * - First access after a reset
-     - A reset has ended at the later of the release of its pin and the third
-       rising edge of its clock after the pin fell, so a pulse shorter than
-       that still lasts until that edge. A transfer that the slave takes
-       before a lite reset has ended is dropped as a transfer in flight. The
-       ready outputs rise within 8 ``lite_clk`` cycles after both resets have
-       ended. An access offered in the first cycle after a reset ends waits
-       for them and then completes normally
+     - With the pin held low as above, a reset has ended when its pin rises.
+       A transfer offered when both resets have ended is accepted within 8
+       ``lite_clk`` cycles and completes normally
 
 Pixel input
 -----------
 
 One beat carries one pixel. ``pix_tuser`` marks the first pixel of a frame and
-``pix_tlast`` the last pixel of each line. The frame size is set by
+``pix_tlast`` the last pixel of each line. The ingress takes lines of layer
+0's input width and height, which a consistent program sets to
 ``FRAME_SIZE``. The engine subtracts 128 from each colour, so that a colour
 byte ``c`` becomes the signed value ``c - 128`` (0 gives -128, 128 gives 0,
 255 gives 127). The fourth input channel of layer 0 is zero.
 
 ``pix_tready`` is low while the engine is stopped, while the row buffer has
 no free line for the next row, and from the end of the last line of a frame
-until its trailer beat has been accepted. Otherwise it is high.
+until its trailer beat has been accepted. It can also be low for up to six
+cycles at a time while a layer reads, or the requantizer writes, the row
+buffer bank that the ingress writes next, because the row buffer serves the
+ingress last. The same holds at the ends of lines 0 and 1 when the width is
+one more than a multiple of four, because a line's last two words then fall
+due in consecutive cycles. Otherwise it is high.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +266,9 @@ zero in bits 63:32.
 
 The set of detections of a frame is fixed by the rules below. Their order
 within the frame is free: it follows the store's layout and the receiver's
-back-pressure. Back-pressure never changes the set.
+back-pressure. Back-pressure never changes the set, except which of two held
+boxes of equal score and equal 12-bit ``seq`` field rule 6 of suppression
+removes.
 
 Register map
 ------------
@@ -336,16 +351,18 @@ read or write of an address outside the map returns SLVERR, with read data 0.
      - PERF_FRAME
      - RO
      - 0
-     - Clock edges from the cycle of the frame's first pixel beat (the one with
-       ``pix_tuser``) to the cycle of its trailer beat, last completed frame, saturating
+     - Rising ``clk`` edges after the one that takes the frame's first pixel
+       beat (the one with ``pix_tuser``), up to and including the one that
+       takes its trailer beat, last completed frame, saturating
    * - 0x003C
      - PERF_NMS
      - RO
      - 0
      - 15:0 longest interval in cycles between the starts of two consecutive
        compare passes with the store full and the second box already waiting
-       when the first pass wrote its outcome, last completed frame. A pass
-       repeated after a FIFO wait and a marker's pass start no counted interval
+       when the first pass wrote its outcome, last completed frame, 0 if there
+       is none. A pass repeated after a FIFO wait and a marker's pass start no
+       counted interval
    * - 0x0040
      - OVERFLOW_COUNT
      - RO
@@ -372,7 +389,9 @@ Writes to read-only registers return OKAY and change nothing, and bits
 outside the listed fields read 0. Access C means configuration. While ``STATUS.BUSY`` is high, a write to a
 configuration address and any access to the table or weight window returns
 SLVERR and changes nothing (a read returns 0). Registers can be read at any
-time. ``BUSY`` is high while ``RUN`` is set and while a frame is in progress.
+time. ``BUSY`` is high while ``RUN`` is set and while a frame is in progress,
+from the edge that takes its first pixel beat to the edge on which the
+counters take its results (section Overflow count).
 
 A weight word is written as eight slice writes. Each slice goes into a
 staging register, and the write of slice 7 writes the whole staging register
@@ -412,7 +431,7 @@ room in the store, so at most 184,064 outcomes can follow rule 6, below
    * - Frame completes
      - Takes the number of rule-6 outcomes since the last update, on the same
        ``clk`` edge as ``BOX_COUNT``, ``FRAME_COUNT``, the ``PERF`` registers
-       and ``STATUS.FRAME_DONE``: the second rising ``clk`` edge after the
+       and ``STATUS.FRAME_DONE``: the first rising ``clk`` edge after the
        edge at which the trailer beat is taken. A new frame's pixels are
        accepted only after the trailer, so the outcomes since the last update
        are exactly those of the frame that ended
@@ -441,11 +460,12 @@ AXI4-Lite behaviour
 The slave handles one transfer at a time. It accepts a write only when both
 ``axil_awvalid`` and ``axil_wvalid`` are high, and then raises ``axil_awready``
 and ``axil_wready`` in the same cycle, so a reset never finds a write with only
-its address taken. When a read and a write are both offered in the same cycle,
-the one of the other kind than the last accepted transfer goes first (the
-write after reset), so neither can starve the other. Transfers complete in the
-order accepted, so a read after a write to the same address returns the
-written value.
+its address taken. When a read and a write are both waiting on the
+``lite_clk`` edge on which the slave raises a ready, the one of the other kind
+than the last accepted transfer goes first (the write first after a lite
+reset; a core reset leaves the order as it was), so neither can starve the
+other. Transfers complete in the order accepted, so a read after a write to
+the same address returns the written value.
 
 Responses are OKAY (0) or SLVERR (2). ``axil_bvalid`` and ``axil_rvalid``
 stay high until the master is ready. A weight read takes a few more cycles
@@ -600,7 +620,8 @@ For each box ``B`` in grid row ``gy``:
    is held.
 5. Otherwise, if fewer than 256 boxes are held, ``B`` is held.
 6. Otherwise the weakest held box ``W`` (lowest score, and of equal scores
-   the highest 12-bit ``seq`` field) is compared with ``B``. If ``B``'s score is higher,
+   the highest 12-bit ``seq`` field, and of equal fields either) is compared
+   with ``B``. If ``B``'s score is higher,
    ``W`` is removed and ``B`` is held. Otherwise ``B`` is dropped. Either way
    ``STATUS.OVERFLOW`` is set.
 
@@ -638,6 +659,6 @@ Conflicts and ordering
    * - Equal scores, overlapping
      - The held box stays and the new box is dropped
    * - Back-pressure on ``det_tready`` during suppression
-     - The set of detections is unchanged. Their order is free
+     - See Detection output
    * - Frame without start of frame, short and long lines
      - See pixel input

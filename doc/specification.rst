@@ -154,11 +154,12 @@ The sequencer keeps, for every layer, the number of input rows written into
 its ring and the number of output rows done. A conv row ``y`` of a 3x3 layer
 is runnable when input rows up to ``y + 1`` (or the last row) are written and
 the slot that its output will write is free, that is when the next layer has
-finished the last row that reads the row the slot held before. A 3x3 layer 0
-may start a row once the ingress has begun the row below it, and the feeder
-then waits on the ingress word count. A 1x1 layer 0 starts a row once the
-ingress has finished it. Among the runnable rows the sequencer takes
-the one of the deepest layer. The head only runs while the box queue has room.
+finished the last row that reads the row the slot held before. Layer 0 may
+start a row once the ingress has written the first word of the last input row
+that it needs (the row below for a 3x3 layer, the row itself for a 1x1 layer
+or a 3x3 layer's last row), and the feeder then waits on the ingress word
+count. Among the runnable rows the sequencer takes the one of the deepest
+layer. The head only runs while the box queue has room.
 
 A layer row is walked as follows, each innermost step being one MAC cycle::
 
@@ -183,7 +184,35 @@ cycles. The ingress writes one word every four pixels. The requantizer writes
 eight output bytes at a time, half a word, as a read-modify-write, because the
 macros have no write mask: the first conv row of a pooled pair replaces its
 half of the word and the second takes the maximum with it. The arbiter gives
-the feeder priority and serves the others in the free cycles.
+each bank to the feeder first, then to the read-modify-write and last to the
+ingress.
+
+The ingress holds a single word, so a busy bank can stop the pixel stream for
+a few cycles. A word can be written from the cycle after it falls due, in any
+cycle that leaves its bank free, and the ingress takes the next word one cycle
+after that. If the next word falls due ``d`` cycles after it (four inside a
+line) and the word waits ``w`` cycles for its bank, ``pix_tready`` is low for
+``w + 2 - d`` cycles. The wait is bounded as follows:
+
+- A 1x1 layer reads the bank of its current word on every command, so it
+  holds a bank for at most four reads (the four lanes of a word) and then
+  reads other banks for twelve lanes. A 3x3 layer reads a bank at most every
+  third command, and a drain separates every two passes.
+- The read-modify-write asks for the bank for its read and for its write. It
+  asks for nothing in the two cycles after its read is granted and in the
+  cycle after its write is granted, so the bank stays busy through such a
+  cycle only if the feeder reads it then.
+- Four reads can thus carry at most four grants (write, read, write, read),
+  and a word waits at most eight cycles, which keeps ``pix_tready`` low for at
+  most six.
+
+At the end of a line whose width is one more than a multiple of four, the
+last two words fall due in consecutive cycles, so ``d`` is 1. With a 1x1
+layer 0, and from line 2 on with a 3x3 one, the ring has no free line for the
+next row at that point anyway. At the end of line 0 the engine is idle, so the
+stall is one cycle. At the end of line 1 only the first row of the 3x3 layer 0
+can run, whose reads come every third cycle, so the wait is at most three
+cycles and the stall at most four.
 
 MAC array and weights
 ---------------------
@@ -231,7 +260,10 @@ that write, so a box takes 1 + 128 + 9 = 138 cycles. When the store is full, no
 entry was freed and a due entry is still held, the box waits and the pass is
 repeated once the FIFO has drained. Because due entries are never compared,
 never taken as the weakest and never counted towards a full store, the set of
-detections does not depend on back-pressure.
+detections does not depend on back-pressure, except in one tie. Of held boxes
+with equal score and equal 12-bit ``seq`` field the pass takes the lowest
+entry as the weakest, and the entry that a box gets depends on which entries
+were free, which back-pressure changes.
 
 A row marker runs an emission pass for the next row, and the frame marker runs
 a flush pass that emits every held entry, waiting for the FIFO, before the

@@ -79,8 +79,9 @@ checks the following.
    * - ``PERF_FRAME``
      - The bench's count for the first frame, within 2 cycles. The bench
        counts the ``clk`` edges from the one that accepts the first pixel
-       beat to the one that accepts the trailer, both included. It is
-       checked only where every frame of the case is whole
+       beat to the one that accepts the trailer, both included, which is one
+       more than the register counts. It is checked only where every frame of
+       the case is whole
    * - ``PERF_NMS``
      - Not 0 and not above line 4 of ``meta.hex``, where that line is not 0
    * - ``axil_irq``
@@ -242,7 +243,8 @@ For those two cuts the program is loaded and the frames start with
 offered. The first cut has a read of ``ID`` in flight and holds ``rst_n`` low
 for 40 cycles. The read must answer SLVERR, and a read offered during the reset
 must wait for its end. The second cut has a write to ``CTRL`` in flight and a
-pulse of a third of a cycle. The write must answer SLVERR, and a read offered
+pulse of a third of a cycle, shorter than the interface's limit on reset
+pulses (see Open points). The write must answer SLVERR, and a read offered
 in the first ``lite_clk`` cycle after the pulse must be accepted within 8
 cycles. After each cut no beat may leave the block, so the cut frame has no
 trailer, pixels must be refused, every register must read its reset value,
@@ -293,7 +295,8 @@ is high. None of these changes a register, so a dropped one leaves nothing
 behind. After every 25 accesses ``lite_rst_n`` falls a quarter ``clk`` cycle
 plus 0 to 19 half cycles after the next acceptance, in turn, and rises a third
 of a cycle later. The pulses sweep the life of a transfer and the gap before
-the next one, and each ends before the slave can see it.
+the next one, and each ends before the slave can see it, so every pulse lies
+outside the interface's limit on reset pulses (see Open points).
 
 The master takes a transfer as dropped when ``lite_rst_n`` falls while it is
 open, or when the slave takes it by the third ``lite_clk`` edge after a fall,
@@ -333,25 +336,21 @@ Open points
 
 The bench takes these readings where Arcus-DET interface leaves room.
 
-- A response that is already offered when the core reset acts, by the third
-  ``clk`` edge after ``rst_n`` falls, stays as it is, so that transfer
-  completes OKAY. Every other transfer accepted before the reset ends answers
-  SLVERR.
 - A response in the first three ``lite_clk`` edges after ``lite_rst_n`` falls
   is not counted as an answer to the dropped transfer.
-- A ``lite_rst_n`` pulse that ends before the slave has seen it still clears
-  the slave from the third ``lite_clk`` edge after the fall. A transfer that
-  the slave takes by that edge is dropped, even one offered after the pulse
-  ended. Arcus-DET interface, section Clocks and resets, row First access
-  after a reset, counts such a reset as ended at that edge, and the bench
-  counts the first access after the pulse from there. 56 pulses of the
-  ``lite_pulse`` run drop a transfer taken after the fall.
+- The ``lite_pulse`` run and the second cut of the ``core_reset`` run use
+  pulses of a third of a ``clk`` cycle, which lie outside the limit of
+  Arcus-DET interface, section Clocks and resets (low over three rising edges
+  of the pin's own clock). For such a ``lite_rst_n`` pulse the bench reads
+  that the slave is still cleared from the third ``lite_clk`` edge after the
+  fall, that a transfer the slave takes by that edge is dropped, even one
+  offered after the pulse ended, and that the first access after the pulse
+  counts from that edge. 56 pulses of the ``lite_pulse`` run drop a transfer
+  taken after the fall.
 - A write to a read-only register may answer either way. The bench checks
   only that the value is unchanged.
 - Register bits outside the fields are written as 0, and reads of them are
   not checked.
-- ``PERF_FRAME`` is checked within 2 cycles, since its first and last counted
-  edges are not defined.
 
 Not covered
 -----------
@@ -405,6 +404,9 @@ The bench does not show them, for the reason given with each:
   it and the feeder is idle during a drain. On a copy of the RTL whose
   read-modify-write takes 4 cycles more, the interlock and deep cases fail
   without the wait and pass with it. With 3 cycles more both still pass.
+- ``PERF_FRAME`` is checked within 2 cycles of the bench's count, which is
+  one above the register's, so a register from one below to three above its
+  right value passes.
 - The scan shift simulation runs without delays, so scan capture and shift
   timing rest on sign-off's shift-mode timing alone, and the SRAM chip enable
   during shift is not checked by simulation.
