@@ -149,7 +149,15 @@ review, rows LP-1 to LP-13). After 9a3609a, commit 535885f put the bench
 file list of the SRAM counts and the stale-read check into one script, which
 now also fails on a missing file; the counts, the check and their bad-input
 tests give the same results, and no layout or sign-off input changed. The
-other commits after 9a3609a change only documents.
+other commits after 9a3609a change only documents. Among them, Arcus-DET
+interface now asks that each reset pin be held low over at least three
+rising edges of its own clock, so that a master or receiver that shares it
+leaves reset after the block's outputs have fallen, and it states what the
+design does where it was silent or wrong before (a transfer or write cut by
+a reset, `pix_tready` stalls while the row buffer is busy, the lines that
+the ingress takes, the `PERF_FRAME`, `PERF_NMS` and `BUSY` edges, the
+results' update edge, and the last tie of suppression's rule 6). The design
+and the bench are unchanged.
 
 Release 1.3 is commit 93bfd62 (run 31, four levels in 119 minutes,
 [runs/22_fast_grade.rst](runs/22_fast_grade.rst), section Release 1.3
