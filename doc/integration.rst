@@ -258,16 +258,17 @@ AXI4-Lite master that shares ``lite_rst_n`` may then start on the first
 ``lite_clk`` edge after it rises (Arcus-DET interface, section Clocks and
 resets, gives the limit and its reason). You can release the two resets in
 either order. The block answers AXI4-Lite transfers normally once both have
-ended and takes pixels once ``rst_n`` has ended.
+ended, and takes pixels once ``rst_n`` has ended and ``CTRL.RUN`` is set
+again.
 
 A core reset alone clears the engine, its queues and the output FIFO, and
 drops the frame in progress without a trailer. Because ``det_tvalid`` falls
 in the reset, the detection receiver must share ``rst_n``. An AXI4-Lite
-transfer that the core reset finds in flight ends with SLVERR. A lite reset
-alone drops the AXI4-Lite transfer in flight without a response and leaves
-the engine and its frame as they were. A write cut by either reset may still
-have taken effect. SRAM contents survive both resets. Arcus-DET interface,
-section Clocks and resets, gives the exact edges.
+transfer that the core reset finds in flight normally ends with SLVERR. A
+lite reset alone drops the AXI4-Lite transfer in flight without a response
+and leaves the engine and its frame as they were. A write cut by either reset
+may still have taken effect. SRAM contents survive both resets. Arcus-DET
+interface, section Clocks and resets, gives the exact edges.
 
 In test, ``test_mode`` high bypasses the reset synchronizers so that the
 scan chains control every flip-flop, and ``scan_en`` selects shift. Both must

@@ -155,17 +155,17 @@ weights must be loaded again. In the low-power revision ``scan_en`` and
      - Clears the engine, its registers, the row buffer and candidate store
        state, the queues and the output FIFO. ``pix_tready`` and ``det_tvalid``
        are low from the third rising ``clk`` edge after ``rst_n`` falls, and
-       stay low until the reset ends. A beat taken up to that edge belongs to
-       the frame that the reset cuts. A frame cut by the reset has no trailer,
-       so the detection receiver must share ``rst_n``. An AXI4-Lite transfer
-       accepted before the core reset has ended, or up to the fourth rising
-       ``clk`` edge after ``rst_n`` falls, completes with SLVERR (read data 0),
-       unless its OKAY response was already offered by the third rising
-       ``clk`` edge after ``rst_n`` fell. A table or weight write that a core
-       reset answers with SLVERR may still have been written. After the fourth
-       edge the slave holds ``axil_awready``, ``axil_wready`` and
-       ``axil_arready`` low until the core reset has ended. SRAM contents
-       (weights, tables) are not cleared
+       stay low at least until the reset ends. A beat taken up to that edge
+       belongs to the frame that the reset cuts. A frame cut by the reset has
+       no trailer, so the detection receiver must share ``rst_n``. An
+       AXI4-Lite transfer in flight when ``rst_n`` falls, or accepted up to
+       the fourth rising ``clk`` edge after it falls, completes with SLVERR
+       (read data 0), unless its OKAY response was already offered before the
+       third rising ``clk`` edge after ``rst_n`` fell. A table or weight write
+       that a core reset answers with SLVERR may still have been written.
+       After the fourth edge the slave holds ``axil_awready``, ``axil_wready``
+       and ``axil_arready`` low at least until the core reset has ended. SRAM
+       contents (weights, tables) are not cleared
    * - ``lite_rst_n`` low
      - Clears the AXI4-Lite slave. A transfer in flight is dropped with no
        response: ``axil_bvalid`` and ``axil_rvalid`` are low from the third
@@ -174,11 +174,13 @@ weights must be loaded again. In the low-power revision ``scan_en`` and
        take effect. The core side of the request and response is cleared over
        the timed path between the clocks, and the ready outputs stay low until
        that is done. The engine finishes its frame with the configuration it
-       has. Core registers keep their values, but for such a write
+       has. Core registers keep their values, except that such a write may
+       have changed one
    * - First access after a reset
      - With the pin held low as above, a reset has ended when its pin rises.
-       A transfer offered when both resets have ended is accepted within 8
-       ``lite_clk`` cycles and completes normally
+       A transfer offered when both resets have ended, and after the master
+       has taken any response still offered from before, is accepted within
+       8 ``lite_clk`` cycles and completes normally
 
 Pixel input
 -----------
@@ -266,9 +268,10 @@ zero in bits 63:32.
 
 The set of detections of a frame is fixed by the rules below. Their order
 within the frame is free: it follows the store's layout and the receiver's
-back-pressure. Back-pressure never changes the set, except which of two held
-boxes of equal score and equal 12-bit ``seq`` field rule 6 of suppression
-removes.
+back-pressure. Back-pressure does not change the set unless rule 6 of
+suppression meets held boxes of equal score and equal 12-bit ``seq`` field.
+Which of them is removed, and so the outcome of the boxes after it, can then
+depend on back-pressure.
 
 Register map
 ------------
@@ -620,8 +623,8 @@ For each box ``B`` in grid row ``gy``:
    is held.
 5. Otherwise, if fewer than 256 boxes are held, ``B`` is held.
 6. Otherwise the weakest held box ``W`` (lowest score, and of equal scores
-   the highest 12-bit ``seq`` field, and of equal fields either) is compared
-   with ``B``. If ``B``'s score is higher,
+   the highest 12-bit ``seq`` field, and of equal fields any of them) is
+   compared with ``B``. If ``B``'s score is higher,
    ``W`` is removed and ``B`` is held. Otherwise ``B`` is dropped. Either way
    ``STATUS.OVERFLOW`` is set.
 

@@ -188,31 +188,38 @@ each bank to the feeder first, then to the read-modify-write and last to the
 ingress.
 
 The ingress holds a single word, so a busy bank can stop the pixel stream for
-a few cycles. A word can be written from the cycle after it falls due, in any
-cycle that leaves its bank free, and the ingress takes the next word one cycle
-after that. If the next word falls due ``d`` cycles after it (four inside a
-line) and the word waits ``w`` cycles for its bank, ``pix_tready`` is low for
-``w + 2 - d`` cycles. The wait is bounded as follows:
+a few cycles. A word falls due when the ingress takes its last pixel. It can
+be written from the next cycle on, in any cycle that leaves its bank free, and
+the ingress takes the next word one cycle after that. With a pixel offered
+every cycle, if the next word falls due ``d`` cycles after this one (four
+inside a line) and this one waits ``w`` cycles for its bank, ``pix_tready`` is
+low for ``max(0, w + 2 - d)`` cycles. The wait is bounded as follows:
 
 - A 1x1 layer reads the bank of its current word on every command, so it
   holds a bank for at most four reads (the four lanes of a word) and then
   reads other banks for twelve lanes. A 3x3 layer reads a bank at most every
   third command, and a drain separates every two passes.
-- The read-modify-write asks for the bank for its read and for its write. It
-  asks for nothing in the two cycles after its read is granted and in the
-  cycle after its write is granted, so the bank stays busy through such a
-  cycle only if the feeder reads it then.
-- Four reads can thus carry at most four grants (write, read, write, read),
-  and a word waits at most eight cycles, which keeps ``pix_tready`` low for at
-  most six.
+- The read-modify-write asks for the bank for its read and for its write, in
+  turn, and only the feeder holds it off. It asks for nothing in the two
+  cycles after its read is granted and in the cycle after its write is
+  granted, so the bank stays busy through such a cycle only if the feeder
+  reads it then. Between two visits of the feeder the bank therefore comes
+  free within two cycles.
+- In one stretch of busy cycles every grant but the last is followed by at
+  least one feeder read after a write grant and two after a read grant. With at
+  most four reads the longest stretch is a write grant, a read, a read grant,
+  two reads, a write grant, a read and a read grant. A fifth grant would need
+  six reads. A word thus waits at most eight cycles, which keeps
+  ``pix_tready`` low for at most six.
 
 At the end of a line whose width is one more than a multiple of four, the
 last two words fall due in consecutive cycles, so ``d`` is 1. With a 1x1
 layer 0, and from line 2 on with a 3x3 one, the ring has no free line for the
-next row at that point anyway. At the end of line 0 the engine is idle, so the
-stall is one cycle. At the end of line 1 only the first row of the 3x3 layer 0
-can run, whose reads come every third cycle, so the wait is at most three
-cycles and the stall at most four.
+next row at that point anyway. At the end of line 0 nothing else runs (or
+the frame ends there), so the stall is one cycle. At the end of line 1 only
+the first row of the 3x3 layer 0 can run, which reads a bank at most once
+every three cycles. That allows only a write grant, a read and a read grant,
+so the wait is at most three cycles and the stall at most four.
 
 MAC array and weights
 ---------------------
@@ -263,7 +270,8 @@ never taken as the weakest and never counted towards a full store, the set of
 detections does not depend on back-pressure, except in one tie. Of held boxes
 with equal score and equal 12-bit ``seq`` field the pass takes the lowest
 entry as the weakest, and the entry that a box gets depends on which entries
-were free, which back-pressure changes.
+were free, which back-pressure changes. The box that stays can then change
+the outcome of later boxes too.
 
 A row marker runs an emission pass for the next row, and the frame marker runs
 a flush pass that emits every held entry, waiting for the FIFO, before the

@@ -346,7 +346,9 @@ The bench takes these readings where Arcus-DET interface leaves room.
   fall, that a transfer the slave takes by that edge is dropped, even one
   offered after the pulse ended, and that the first access after the pulse
   counts from that edge. 56 pulses of the ``lite_pulse`` run drop a transfer
-  taken after the fall.
+  taken after the fall. For the ``rst_n`` pulse it reads that the transfer in
+  flight still answers SLVERR and that a read offered in the first
+  ``lite_clk`` cycle after the pulse is accepted within 8 cycles.
 - A write to a read-only register may answer either way. The bench checks
   only that the value is unchanged.
 - Register bits outside the fields are written as 0, and reads of them are
