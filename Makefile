@@ -253,3 +253,4 @@ include eco/lp.mk
 include flow/levels.mk
 include scripts/power.mk
 include scripts/stale_read.mk
+include tests/pix_stall/pix_stall.mk

@@ -63,6 +63,9 @@ step lp_gates make lp-macro-gates LP_GATES_STAGE=place
 step lp_activity make lp-macro-activity
 step lp_stale_read make lp-stale-read-check
 step stale_read_tests bash tests/stale_read/run.sh
+# The documented bound on pixel stalls over a short fixed sweep, and the sweep failing on a slower row buffer
+step pix_stall make pix-stall-sweep PIX_STALL_COUNT=300
+step pix_stall_bad make pix-stall-bad-input
 step function_r11 wait "$r11_function"
 tail -n 12 build/ci/function_r11.run.log
 
