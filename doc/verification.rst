@@ -331,6 +331,37 @@ dropped a transfer in flight, some dropped one taken after the fall and some
 came after the first trailer. Of its 141 pulses, 85 drop a transfer in flight,
 56 drop one taken after the fall and 70 come after the first trailer.
 
+Pixel stalls
+~~~~~~~~~~~~
+
+Arcus-DET interface, section Pixel input, lets ``pix_tready`` fall for up to
+six cycles at a time while the row buffer serves a layer or the
+requantizer before the ingress, a bound that the specification derives in
+its section Row buffer. The bench offers pixels every cycle but does not
+measure these stalls, so ``make pix-stall-sweep`` does. It builds
+``tests/pix_stall/pix_stall_tb.sv`` with revision 1.1's RTL in Verilator,
+loads a random consistent program, offers a pixel in every cycle and logs
+each cycle of ``pix_tready`` low that a stopped engine, a full ring, the
+frame's end or a line fill does not explain, with the ingress word's wait
+and what held its bank. The sweep runs 20,000 programs from a fixed seed in
+six families (random stacks, a 3x3 layer 0 first, pointwise stacks,
+requantizer back-pressure, head credits with a slow receiver, widths one more
+than a multiple of four), led by a case with a known 4-cycle stall. It fails
+on a stall above 6 cycles, on a run that errs, times out or prints a line it
+cannot read, and when the led case stays under 4 cycles.
+
+In run 41 all 20,000 programs completed, and of 110,292 stalls 100,401 lasted
+1 cycle, 8,335 lasted 2, 1,526 lasted 3 and 30 lasted 4. The longest came from
+a word that waited 6 cycles while a 1x1 layer 1 read its bank four times
+between two requests of the read-modify-write. ``make pix-stall-bad-input``
+runs the first 40 programs on a copy of the row buffer whose ingress waits
+for its bank to stay quiet for three cycles. It must fail on the bound, and
+in run 41 it did, with stalls of up to 243 cycles. CI runs the first 300
+programs and the bad input. The sweep runs revision 1.1's RTL only. The
+low-power revision adds SRAM clock gates that follow the chip enables and
+changes no arbitration, so its stalls should be the same, but it was not
+swept.
+
 Open points
 -----------
 

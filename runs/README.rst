@@ -331,6 +331,22 @@ utilization of the core, cells and taps without fill, plus the macros.
      - 0
      - 0
      - 53.28%
+   * - `40 <25_interface_readings.rst>`_, bench alone, ``PERF_FRAME`` edges
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `41 <25_interface_readings.rst>`_, pixel stall sweep
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run 00 (`00 <00_first_synthesis.rst>`_) is the first synthesis, which set the
 lane count. It reached no layout stage. Run 11
@@ -442,3 +458,9 @@ four released levels' 63 files identical to a build of release 1.3's commit
 93bfd62. Run 39 is ``make signoff-1.0`` on the same commit, the first whole
 sign-off of the 1.0 revisions since release 1.0 (`24 <24_low_power.rst>`__,
 sections Release 1.4 and Release 1.0's whole sign-off).
+
+Runs 40 and 41 laid out nothing (`25 <25_interface_readings.rst>`__). Run 40
+ran sign-off's design and bench checks alone on commit 144ba6c to read
+``PERF_FRAME`` against the bench's own count, and run 41 is the pixel stall
+sweep and its bad input on commit ec9c5eb, which measured the stalls whose
+bound Arcus-DET interface states.

@@ -157,7 +157,11 @@ design does where it was silent or wrong before (a transfer or write cut by
 a reset, `pix_tready` stalls while the row buffer is busy, the lines that
 the ingress takes, the `PERF_FRAME`, `PERF_NMS` and `BUSY` edges, the
 results' update edge, and the last tie of suppression's rule 6). The design
-and the bench are unchanged.
+and the bench are unchanged. Run 40 read `PERF_FRAME` against the bench's
+count on commit 144ba6c. Run 41, the new pixel stall sweep on commit ec9c5eb
+(`make pix-stall-sweep`), saw stalls of at most 4 cycles in 20,000 programs
+against the documented bound of 6, and its bad input failed as it must
+([runs/25_interface_readings.rst](runs/25_interface_readings.rst)).
 
 Release 1.3 is commit 93bfd62 (run 31, four levels in 119 minutes,
 [runs/22_fast_grade.rst](runs/22_fast_grade.rst), section Release 1.3
@@ -193,7 +197,8 @@ SRAM enable counts ([runs/23_power_breakdown.rst](runs/23_power_breakdown.rst));
 the low-power revision's patch, section, review, trials, closure and sign-off
 ([runs/24_low_power.rst](runs/24_low_power.rst)), with its checks of the SRAM
 gates, of the SRAM clock edges and of late use of read data, each shown
-failing on a bad input.
+failing on a bad input; the interface's reset-pulse limit and the readings
+it settles (runs 40 and 41), with the pixel stall sweep and its bad input.
 
 Open and estimated: the SRAM timing views are typical only, so every figure
 that rests on them (slack through the macros, power, the drop, the timing
@@ -221,7 +226,13 @@ holds a gate's test enable at 1, which the bench cannot see and the SRAM edge
 counts catch; its 1.08 GHz power (53.5 mW) is scaled from the 1.125 GHz
 groups, not run; and the power recovery step saved 0.2% under the flow's
 default activity, since most logic cells are already of the smallest size
-that the flow uses.
+that the flow uses. The interface's bound of six cycles on `pix_tready`
+stalls is derived by reasoning from the RTL, not proved on it. Run 41 never
+saw more than 4, so it may be loose, and the sweep ran revision 1.1's RTL
+alone, on frames of up to 64 pixels and 8 lines. The locked bench checks
+`PERF_FRAME` within 2 cycles only, and the interface's 8 `lite_clk` cycles
+for the first access after a reset is a loose bound (read from the RTL, the
+slave takes at most 4 after a lite reset).
 
 ## Using the repository
 
@@ -240,7 +251,8 @@ failing on four bad inputs, and runs sign-off's early checks on it. It
 places the low-power revision the same way, with its slot comparison,
 sign-off's early checks and the SRAM gate check on the placed layout, counts
 its SRAM clock edges in the workload, and runs the stale-read check and its
-bad input. CI leaves out the derivative's, the fast grade's and the
+bad input. It runs the first 300 programs of the pixel stall sweep and the
+sweep's bad input. CI leaves out the derivative's, the fast grade's and the
 low-power revision's equivalence proofs, which `make compact-equivalence`,
 `make fast-equivalence` and `make lp-equivalence` run on their final
 netlists, the low-power revision's bench, coverage and mutants, which its
@@ -258,6 +270,7 @@ need routed layouts.
 | `make early` | Sign-off's early checks on the placed layout |
 | `make eco` | The timing ECO's rounds on the 1.0 base's final layout, see [eco/README.rst](eco/README.rst) |
 | `make r11-src` | Revision 1.1's sources: the patches of `eco/r11/` applied to a copy |
+| `make pix-stall-sweep` | The pixel stall sweep over 20,000 programs on revision 1.1's RTL (about 12 minutes), and `make pix-stall-bad-input` its bad input |
 | `make r11-final`, `make r11-proofs` | The functional ECO that makes the 1.1 base, its equivalence, disturbance and frozen checks |
 | `make r11-eco` | The timing ECO's rounds on the 1.1 base |
 | `make r11-views`, `make r11-eco-views` | Hand-off views of the 1.1 revisions in `build/r11/views/` and `build/r11/eco/views/` |
