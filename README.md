@@ -171,8 +171,8 @@ builds the 1.0 revisions and runs their sign-off, ran whole on the release
 commit 9a3609a for the first time since release 1.0 (run 39): both 1.0
 revisions gave SIGNOFF PASS with the lock and the record, and their own
 checks and views' read-back passed. CI (`.ci/run` on a clean clone, empty
-HOME) passed on commit 535885f, the last change outside the documents, in
-11.1 minutes on an idle machine. signoff/pending is empty.
+HOME) passed on commit 315e196, with the pixel stall sweep's two steps, in
+15.0 minutes (17 steps). signoff/pending is empty.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its cases; the whole RTL at 32 lanes (frozen at
